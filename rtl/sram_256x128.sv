@@ -52,13 +52,10 @@ module sram_256x128 (
     .rd_out  (macro_rdata)
   );
 
-  // Read data register; the macro output is undefined after a cycle without a read
+  // Read data register; the macro output is undefined after a cycle without a read.
+  // read_q has no reset so that a read issued just before a reset still lands.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_q <= 1'b0;
-    end else begin
-      read_q <= ce_q && !we_q;
-    end
+    read_q <= ce_q && !we_q;
   end
 
   always_ff @(posedge clk) begin
