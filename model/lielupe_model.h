@@ -62,6 +62,16 @@ void front_start_symbol(model_front_t *front, const model_cfg_t *cfg, uint32_t c
 int  front_element(model_front_t *front, const uint32_t data[4], model_job_t *job,
                    unsigned *saturated);
 
+/* Event counts since the last core reset, as the status registers count them */
+typedef struct {
+    unsigned long symbols;
+    unsigned long symbol_aborts;
+    unsigned long orphan_elements;
+    unsigned long front_saturations;
+} model_front_status_t;
+
+void front_status(const model_front_t *front, model_front_status_t *status);
+
 /* ---------------------------------------------------------------------------
  * Solve engine and record packing
  * ------------------------------------------------------------------------- */

@@ -158,7 +158,29 @@ module lielupe_ce
   logic       job_valid;
   logic       job_ready;
 
-  // FRONT END INSTANCES
+  front_end u_front_end (
+    .clk            (core_clk),
+    .rst_n          (core_sync_rst_n),
+    .early_rst_n    (core_early_rst_n),
+    .scan_en        (scan_en),
+    .dmrs_valid     (dmrs_valid),
+    .dmrs_ready     (dmrs_ready),
+    .dmrs_sos       (dmrs_sos),
+    .dmrs_data      (dmrs_data),
+    .cfg            (cfg),
+    .sram_ce        (track_ce),
+    .sram_we        (track_we),
+    .sram_addr      (track_addr),
+    .sram_wdata     (track_wdata),
+    .sram_rdata     (track_rdata),
+    .job            (job),
+    .job_valid      (job_valid),
+    .job_ready      (job_ready),
+    .symbol_done    (status_event.symbol_done),
+    .symbol_abort   (status_event.symbol_abort),
+    .orphan_element (status_event.orphan_element),
+    .saturation     (status_event.front_saturation)
+  );
 
   // ---------------------------------------------------------------------------
   // Solve engine
