@@ -1,0 +1,197 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of the channel estimator
+# -----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := check
+.SECONDEXPANSION:
+
+DESIGN     := lielupe_ce
+CONFIG     := signoff/$(DESIGN).toml
+BUILD_ROOT := build/$(DESIGN)
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# A stage is redone when the content of its inputs changes, never for a date.
+# Its stamp is named by the sha256 of its input files, their names and any
+# extra words (versions, options, the hash of the stage before).
+content_hash = $(firstword $(shell { sha256sum $(1) 2> /dev/null; echo '$(2)'; } | sha256sum))
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+SYNTH_DIR     := $(BUILD_ROOT)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth
+synth: $(SYNTH_DONE)
+
+# -----------------------------------------------------------------------------
+# Sign-off runs
+# -----------------------------------------------------------------------------
+SIGNOFF_JOBS   := 8
+SIGNOFF_OUT    := build/signoff
+BENCH_CHECKS   := lock,design,bench,mutants
+
+.PHONY: signoff-bench
+signoff-bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench
+
+.PHONY: signoff-early
+signoff-early: $$(PLACED_DONE)
+	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, flow/flow.mk must set PLACED_DEF"; exit 1; }
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(DESIGN).early
+
+.PHONY: signoff-synth-early
+signoff-synth-early: $(SYNTH_DONE)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/$(DESIGN).synth_early
+
+# -----------------------------------------------------------------------------
+# Project checks beyond the sign-off command
+# -----------------------------------------------------------------------------
+# Each check first runs its failing case, which must fail, then the design.
+CHECKS_DIR    ?= $(BUILD_ROOT)/checks
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+FINAL_DEF     ?= $(FINAL_DIR)/$(DESIGN).def
+VT_FROM       ?= $(FINAL_DEF)
+
+# Scan shift through every chain of the final netlist
+.PHONY: scan-shift-fault
+scan-shift-fault: $$(FINAL_DONE)
+	mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift_fault --bypass 3 > $(CHECKS_DIR)/scan_shift_fault.log 2>&1; then \
+	  echo "scan-shift: the chain with a bypassed flop passed"; exit 1; fi
+	@grep -q '^scan_shift: chain  3 .* FAIL$$' $(CHECKS_DIR)/scan_shift_fault.log && grep -q '^scan_shift: 15 chains passed, 1 failed' $(CHECKS_DIR)/scan_shift_fault.log \
+	  || { echo "scan-shift: the bypassed flop did not fail chain 3 alone"; exit 1; }
+	@if python3 scripts/scan_shift.py tests/cases/scan_unbalanced.v $(CHECKS_DIR)/scan_unbalanced > $(CHECKS_DIR)/scan_unbalanced.log 2>&1; then \
+	  echo "scan-shift: the bad case tests/cases/scan_unbalanced.v passed"; exit 1; fi
+	@grep -q '^scan_shift: FAIL core_clk chains spread 20.0%' $(CHECKS_DIR)/scan_unbalanced.log \
+	  || { echo "scan-shift: the bad case did not fail the balance"; exit 1; }
+	@echo "scan-shift: the bypassed flop and the unbalanced chains failed as they must"
+
+.PHONY: scan-shift
+scan-shift: scan-shift-fault
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift
+
+# Control outputs known after both resets, synthesized and final netlists
+.PHONY: reset-x-fault
+reset-x-fault: $(SYNTH_DONE)
+	mkdir -p $(CHECKS_DIR)
+	@for reset in core cfg; do \
+	  if python3 scripts/gate_sim.py reset_x_tb tests/gate/reset_x_tb.sv $(SYNTH_NETLIST) $(CHECKS_DIR)/reset_x_no_$$reset +fault=$$reset > $(CHECKS_DIR)/reset_x_no_$$reset.log 2>&1; then \
+	    echo "reset-x: the run without $${reset}_rst_n passed"; exit 1; fi; \
+	  grep -q ' is x at cycle ' $(CHECKS_DIR)/reset_x_no_$$reset.log || { echo "reset-x: the run without $${reset}_rst_n showed no unknown output"; exit 1; }; \
+	done
+	@echo "reset-x: the runs without core_rst_n and without cfg_rst_n failed as they must"
+
+.PHONY: reset-x-synth
+reset-x-synth: reset-x-fault
+	python3 scripts/gate_sim.py reset_x_tb tests/gate/reset_x_tb.sv $(SYNTH_NETLIST) $(CHECKS_DIR)/reset_x_synth
+
+.PHONY: reset-x-final
+reset-x-final: reset-x-fault $$(FINAL_DONE)
+	python3 scripts/gate_sim.py reset_x_tb tests/gate/reset_x_tb.sv $(FINAL_NETLIST) $(CHECKS_DIR)/reset_x_final
+
+# Pass-through latency of the final netlist
+.PHONY: pt-latency-fault
+pt-latency-fault: $$(FINAL_DONE)
+	mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/gate_sim.py pt_latency_tb tests/gate/pt_latency_tb.sv $(FINAL_NETLIST) $(CHECKS_DIR)/pt_latency_fault --swap 'pt_out[0]' 'pt_out[1]' > $(CHECKS_DIR)/pt_latency_fault.log 2>&1; then \
+	  echo "pt-latency: the netlist with pt_out[0] and pt_out[1] swapped passed"; exit 1; fi
+	@grep -q '^pt_latency: .* [1-9][0-9]* misses' $(CHECKS_DIR)/pt_latency_fault.log || { echo "pt-latency: the swapped bits gave no miss"; exit 1; }
+	@echo "pt-latency: the swapped bits failed as they must"
+
+.PHONY: pt-latency
+pt-latency: pt-latency-fault
+	python3 scripts/gate_sim.py pt_latency_tb tests/gate/pt_latency_tb.sv $(FINAL_NETLIST) $(CHECKS_DIR)/pt_latency
+
+# Vt mix and TT leakage; VT_FROM may name another stage's DEF, netlist or database
+.PHONY: vt-report-fault
+vt-report-fault:
+	mkdir -p $(CHECKS_DIR)
+	@if VT_DESIGN=tests/cases/vt_mix_bad.v VT_TOP=vt_mix_bad VT_OUTPUT=$(abspath $(CHECKS_DIR))/vt_fault \
+	  $(PNR) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_report_fault.log 2>&1; then \
+	  echo "vt-report: the bad case tests/cases/vt_mix_bad.v passed"; exit 1; fi
+	@grep -q '^vt_report: FAIL slvt' $(CHECKS_DIR)/vt_report_fault.log && grep -q '^vt_report: FAIL rvt' $(CHECKS_DIR)/vt_report_fault.log \
+	  || { echo "vt-report: the bad case did not fail both limits"; exit 1; }
+	@echo "vt-report: the bad case failed both limits as it must"
+
+.PHONY: vt-report
+vt-report: vt-report-fault $$(FINAL_DONE)
+	VT_DESIGN=$(VT_FROM) VT_OUTPUT=$(abspath $(CHECKS_DIR))/vt VT_SDC=constraints/func.sdc \
+	  $(PNR) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_report.log 2>&1 || { grep '^vt_report' $(CHECKS_DIR)/vt_report.log; exit 1; }
+	@grep '^vt_report' $(CHECKS_DIR)/vt_report.log
+
+# Outline and utilization of the final DEF
+.PHONY: outline-final-fault
+outline-final-fault:
+	mkdir -p $(CHECKS_DIR)
+	@if OUTLINE_DEF=tests/cases/floorplan_bad.def openroad -exit -no_init scripts/outline_report.tcl > $(CHECKS_DIR)/outline_fault.log 2>&1; then \
+	  echo "outline-final: the bad case tests/cases/floorplan_bad.def passed"; exit 1; fi
+	@grep -q '^outline_report: FAIL aspect' $(CHECKS_DIR)/outline_fault.log || { echo "outline-final: the bad case did not fail the aspect"; exit 1; }
+	@echo "outline-final: the bad case failed the aspect as it must"
+
+.PHONY: outline-final
+outline-final: outline-final-fault $$(FINAL_DONE)
+	OUTLINE_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/outline_report.tcl > $(CHECKS_DIR)/outline.log 2>&1 \
+	  || { grep '^outline_report' $(CHECKS_DIR)/outline.log; exit 1; }
+	@grep '^outline_report' $(CHECKS_DIR)/outline.log
+
+PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report
+SIGNOFF_SCRIPTS := project-checks
+
+.PHONY: project-checks
+project-checks:
+	@passed=0; failed=0; \
+	for step in $(PROJECT_CHECKS); do \
+	  echo "project-checks: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "project-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The layout stages, PLACED_DONE, PLACED_DEF and PLACED_NETLIST and the
+# floorplan check come from flow/flow.mk; without it the check cannot run.
+.PHONY: flow-present
+flow-present:
+	@test -f flow/flow.mk || { echo "check: flow/flow.mk is missing, so the layout stages cannot run"; exit 1; }
+	@test -n "$(PLACED_DONE)" || { echo "check: flow/flow.mk sets no PLACED_DONE"; exit 1; }
+
+CHECK_STEPS = tools-check signoff-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check
+
+.PHONY: check
+check:
+	@passed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "check: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "check: $$passed passed, 1 failed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "check: $$passed passed, 0 failed"
+
+# -----------------------------------------------------------------------------
+# Full sign-off, outside continuous integration
+# -----------------------------------------------------------------------------
+# The project's own sign-off scripts add their targets to SIGNOFF_SCRIPTS.
+.PHONY: signoff
+signoff: tools-check
+	$(MAKE) synth
+	$(MAKE) flow-present
+	$(MAKE) $(FINAL_DONE)
+	$(MAKE) equiv-synth
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_ROOT) $(SIGNOFF_OUT)
