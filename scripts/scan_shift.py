@@ -1,0 +1,235 @@
+# -----------------------------------------------------------------------------
+# scan_shift.py
+# Scan chains traced in a netlist, then shifted in simulation
+# -----------------------------------------------------------------------------
+import argparse
+import os
+import re
+import sys
+
+import gate_sim
+
+ROOT          = gate_sim.ROOT
+BENCH         = os.path.join(ROOT, "tests", "gate", "scan_shift_tb.sv")
+CHAINS        = 16
+CORE_CHAINS   = 15
+BALANCE_LIMIT = 0.10
+CLOCKS        = ("core_clk", "cfg_clk")
+OUTPUT_PINS   = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+SCAN_FLOP     = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
+PLAIN_FLOP    = re.compile(r"^DFF")
+BUFFER        = re.compile(r"^(BUF|HB)")
+INVERTER      = re.compile(r"^INV")
+KEYWORDS      = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+
+
+def fail(message):
+    print(message)
+    sys.exit(1)
+
+
+# -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\s*\(([^(){}]*)\)")
+
+    cells = {}
+    pins = {}
+    spans = {}
+    for match in instance.finditer(text):
+        cell, name, body = match.groups()
+        if cell in KEYWORDS:
+            continue
+        name = net_name(name)
+        cells[name] = cell
+        pins[name] = {pin_name: net_name(net) for pin_name, net in pin.findall(body)}
+        spans[name] = match.span(3)
+
+    # A continuous assignment joins two nets like a buffer
+    assign = re.compile(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*;", re.M)
+    for index, (target, source) in enumerate(assign.findall(text)):
+        cells[f"assign {index}"] = "BUF_ASSIGN"
+        pins[f"assign {index}"] = {"A": net_name(source), "Y": net_name(target)}
+
+    loads = {}
+    drivers = {}
+    for name, connections in pins.items():
+        for pin_name, net in connections.items():
+            if pin_name in OUTPUT_PINS:
+                drivers[net] = (name, pin_name)
+            else:
+                loads.setdefault(net, []).append((name, pin_name))
+    return text, cells, pins, spans, loads, drivers
+
+
+# -----------------------------------------------------------------------------
+# Chain trace
+# -----------------------------------------------------------------------------
+# From a net, the next scan input or scan_out port, through buffers and
+# inverters; each reached load carries the parity of the inverters passed.
+def scan_loads(net, parity, cells, pins, loads, depth=0):
+    found = []
+    if net.startswith("scan_out["):
+        found.append(("port", net, parity))
+    if depth > 32:
+        return found
+    for name, pin_name in loads.get(net, ()):
+        cell = cells[name]
+        if pin_name == "SI" and SCAN_FLOP.match(cell):
+            found.append(("flop", name, parity))
+        elif pin_name == "A" and BUFFER.match(cell):
+            found += scan_loads(pins[name].get("Y", ""), parity, cells, pins, loads, depth + 1)
+        elif pin_name == "A" and INVERTER.match(cell):
+            found += scan_loads(pins[name].get("Y", ""), parity ^ 1, cells, pins, loads, depth + 1)
+    return found
+
+
+def clock_of(name, cells, pins, drivers):
+    net = pins[name].get("CLK", "")
+    for _ in range(64):
+        if net in CLOCKS:
+            return net
+        if net not in drivers:
+            return "none"
+        source = drivers[net][0]
+        net = pins[source].get("CLK", pins[source].get("A", ""))
+    return "none"
+
+
+def trace_chains(cells, pins, loads, drivers):
+    chains = []
+    faults = []
+    for index in range(CHAINS):
+        net = f"scan_in[{index}]"
+        flops = []
+        inverters = 0
+        while True:
+            found = scan_loads(net, 0, cells, pins, loads)
+            if len(found) != 1:
+                faults.append(f"chain {index} breaks after {len(flops)} flops with {len(found)} scan loads")
+                break
+            kind, item, parity = found[0]
+            inverters += parity
+            if kind == "port":
+                if item != f"scan_out[{index}]":
+                    faults.append(f"chain {index} ends on {item}")
+                break
+            flops.append(item)
+            if len(flops) > len(cells):
+                faults.append(f"chain {index} loops")
+                break
+            net = pins[item].get("QN", "")
+        domains = sorted({clock_of(flop, cells, pins, drivers) for flop in flops})
+        chains.append({
+            "flops": flops,
+            "length": len(flops),
+            "invert": (len(flops) + inverters) % 2,
+            "inverters": inverters,
+            "domain": "+".join(domains) if domains else "none",
+        })
+    return chains, faults
+
+
+# -----------------------------------------------------------------------------
+# Planted fault
+# -----------------------------------------------------------------------------
+# The second flop of a chain takes its scan input from the first flop's scan
+# input, so the simulated chain is one flop shorter than the trace.
+def bypass_flop(text, chain, pins, spans, folder):
+    first, second = chain["flops"][0], chain["flops"][1]
+    start, end = spans[second]
+    body = text[start:end]
+    body, count = re.subn(r"\.SI\s*\([^()]*\)", lambda _: f".SI({escaped(pins[first]['SI'])})", body)
+    if count != 1:
+        fail(f"scan_shift: cannot plant the fault at {second}")
+    copy = os.path.join(folder, "planted.v")
+    with open(copy, "w") as handle:
+        handle.write(text[:start] + body + text[end:])
+    print(f"scan_shift: planted fault, {first} bypassed in {copy}")
+    return copy
+
+
+def escaped(net):
+    if re.match(r"^[A-Za-z_][\w$]*(\[\d+\])?$", net):
+        return net
+    return "\\" + net + " "
+
+
+# -----------------------------------------------------------------------------
+# Testbench plan
+# -----------------------------------------------------------------------------
+def write_plan(chains, path):
+    lengths = ", ".join(str(chain["length"]) for chain in chains)
+    inverts = ", ".join(str(chain["invert"]) for chain in chains)
+    longest = max(chain["length"] for chain in chains)
+    with open(path, "w") as handle:
+        handle.write("// Generated by scripts/scan_shift.py from the traced netlist\n")
+        handle.write("package scan_chain_plan;\n")
+        handle.write(f"  localparam int CHAINS  = {len(chains)};\n")
+        handle.write(f"  localparam int LONGEST = {longest};\n")
+        handle.write(f"  localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
+        handle.write(f"  localparam bit INVERT [CHAINS] = '{{{inverts}}};\n")
+        handle.write("endpackage\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("folder")
+    parser.add_argument("--bypass", type=int, metavar="CHAIN",
+                        help="plant a fault: the second flop of CHAIN skips the first")
+    options = parser.parse_args()
+    os.makedirs(options.folder, exist_ok=True)
+
+    text, cells, pins, spans, loads, drivers = read_netlist(options.netlist)
+    scan_flops = sum(1 for cell in cells.values() if SCAN_FLOP.match(cell))
+    plain_flops = sum(1 for cell in cells.values() if PLAIN_FLOP.match(cell))
+    chains, faults = trace_chains(cells, pins, loads, drivers)
+
+    # Lengths, domains and balance
+    for index, chain in enumerate(chains):
+        print(f"scan_shift: chain {index:2d}  {chain['length']:5d} flops  {chain['domain']:8s}  "
+              f"inverts {chain['invert']} ({chain['inverters']} inverters)")
+    traced = not faults and min(chain["length"] for chain in chains) >= 2
+
+    on_chains = sum(chain["length"] for chain in chains)
+    if on_chains != scan_flops or plain_flops:
+        faults.append(f"{on_chains} of {scan_flops} scan flops on the chains, {plain_flops} plain flops")
+    for index, chain in enumerate(chains):
+        if chain["domain"] not in CLOCKS:
+            faults.append(f"chain {index} is clocked by {chain['domain']}")
+
+    core = [chain["length"] for chain in chains if chain["domain"] == "core_clk"]
+    cfg = [chain["length"] for chain in chains if chain["domain"] == "cfg_clk"]
+    if len(core) != CORE_CHAINS or len(cfg) != CHAINS - CORE_CHAINS:
+        faults.append(f"{len(core)} core_clk chains and {len(cfg)} cfg_clk chains")
+    if core and min(core) > 0:
+        spread = max(core) / min(core) - 1
+        print(f"scan_shift: core_clk chains {min(core)} to {max(core)} flops, spread {100 * spread:.1f}%")
+        if spread > BALANCE_LIMIT:
+            faults.append(f"core_clk chains spread {100 * spread:.1f}%, over {100 * BALANCE_LIMIT:.0f}%")
+    for fault in faults:
+        print(f"scan_shift: FAIL {fault}")
+    if not traced:
+        fail("scan_shift: the chains do not trace from scan_in to scan_out, so no shift was simulated")
+
+    # Shift simulation
+    netlist = options.netlist
+    if options.bypass is not None:
+        netlist = bypass_flop(text, chains[options.bypass], pins, spans, options.folder)
+    plan = os.path.join(options.folder, "scan_chain_plan.sv")
+    write_plan(chains, plan)
+    passed = gate_sim.simulate("scan_shift_tb", [plan, BENCH], netlist, options.folder)
+    sys.exit(0 if passed and not faults else 1)
+
+if __name__ == "__main__":
+    main()
