@@ -161,9 +161,8 @@ reset is R + 3.
 A request accepted before the reset is still answered with eq_rsp_valid at
 the fixed latency of 4 cycles, also when the response falls inside the reset.
 The response pipeline has no reset and empties while eq_req_ready is low. A
-request accepted at edge E + 1 or earlier returns the word it addressed. The
-data of a request accepted at edge E + 2 is undefined, because the domain
-reset meets its SRAM read.
+request accepted at edge E + 2 or earlier returns the word it addressed,
+because the SRAM wrapper's read register has no reset.
 
 The last record strobe that can appear is at edge E + 2, so a record still
 being written then gets no strobe. Its words read as old or new words until

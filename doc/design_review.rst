@@ -1,0 +1,266 @@
+..
+   design_review.rst
+   Findings of the plan review and their coverage
+
+========================
+Lielupe-CE design review
+========================
+
+.. sectnum::
+
+Review of the plan
+==================
+
+The plan was reviewed against the specification before any design work.
+The review worked concrete cases through it step by step, recomputed its
+budgets, and kept only faults that a failing case shows. The plan was then
+fixed. Each finding is open until the test or run in its last column has
+been run and passed. A row whose coverage has not yet run says planned. A
+row marked run names the runs that passed on the current RTL, where test=NAME
+is a run of the top-level testbench with the vectors of tests/cases (built
+with Verilator 5.046) and make targets are the unit checks.
+
+Where a later finding changed an earlier fix, the earlier row names it. The
+latency budget now stands at 192 to 254 cycles (DR-17), and the ready
+outputs are cleared from the second synchronizer stage (DR-16).
+
+The table below lists the findings of the first reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-1
+     - An RB whose last element arrives one cycle late (one idle cycle of
+       dmrs_valid), or RBs that arrive every 129 or 145 cycles, miss the
+       solve program's window and wait up to 47 cycles. With a 140-cycle
+       solve the latency reached 265 cycles against the limit of 256.
+     - high
+     - The solve takes at most 120 cycles, and the program grid restarts at
+       the next RB's arrival when no RB is in flight. The worst case was
+       budgeted at 239 cycles and, after DR-17, at 254.
+     - Run. test=latency passes with a worst RB of 242 cycles
+       (FIGURE latency_cycles), over a one-cycle gap before every element
+       position, RBs every 129 and every 145 cycles and 48 RBs every 49
+       cycles, which walk through every phase of the solve grid. The solve engine's
+       unit bench (make -C tests/solve sim, seed 1) passes with 118 cycles
+       from job to record and a wait of at most 47.
+   * - DR-2
+     - H of RB n + 1 replaced the covariance unit's H register at the end
+       of RB n's pass, before R and H of RB n were loaded into the register
+       file.
+     - medium
+     - A job register in the tracker holds R and H of an RB until the
+       solve engine takes the job, and an assertion checks that it is taken
+       before the next covariance pass ends.
+     - Run. test=workload passes with the assertion live and every record
+       of two sustained 273-RB symbols bit-exact against the model.
+   * - DR-3
+     - Three contexts, one load port and no read-out port did not fit the
+       three-RB overlap. A context was held 152 cycles or more against 144,
+       loading 26 entries through one port took 26 cycles, and 26 record
+       fields had no read port.
+     - medium
+     - The whole job is written into a free context at its acceptance, the
+       record packer captures fields from the write ports, the solve takes
+       at most 120 cycles, and the schedule script checks every entry's
+       lifetime and every port in every cycle.
+     - Run. make -C tests/solve program faults passes. The schedule of
+       scripts/solve_schedule.py meets its checks for two and three lanes,
+       and its injected overlapping lifetime is refused. The unit bench
+       (make -C tests/solve sim, seed 1) matches the model on 2,066
+       records, and test=workload and test=contention pass.
+   * - DR-4
+     - rb_cycles as first defined reported 49 for a block that sustains 48,
+       because the whole symbol time divided by 273 includes the pipeline
+       fill.
+     - low
+     - rb_cycles is the time from the first to the last eq_rec_valid of a
+       sustained 273-RB symbol divided by 272, rounded up. The symbol time
+       is stated as 273 x 48 cycles plus the fill.
+     - Run. test=workload prints FIGURE rb_cycles 48. The bench_rb_cycles
+       goal of the sign-off configuration has not been run.
+   * - DR-5
+     - A 12-entry RB buffer limited the rate to 49 or 50 cycles per RB.
+       Element 11 of RB m + 1 could enter only after entry 11 of RB m was
+       read at cycle 44, and LS completion took 4 more cycles.
+     - high
+     - A 16-entry ring and a second H register, so that the next LS result
+       waits for the pass boundary. DR-17 later limited the accepted but
+       unread elements to 14.
+     - Run. test=workload gives rb_cycles 48.
+   * - DR-6
+     - Ports accepted transfers in the cycle in which their logic entered
+       reset, because readies cleared by the domain reset were still high
+       in its first cycle, and owed responses were lost.
+     - high
+     - Readies clear one cycle ahead of the domain reset (from the second
+       synchronizer stage after DR-16). Accepted equalizer reads are still
+       answered, DMRS elements accepted before the reset are discarded with
+       their symbol, and an AXI4-Lite transaction in flight at cfg_rst_n
+       ends without a response. The interface specification states each
+       outcome.
+     - Run. test=resets_core and test=resets_cfg pass with transfers
+       offered in every cycle around both reset edges at the minimum
+       lengths, each reset alone and both together, and test=resets_core
+       also passes from a random start state (seed 7).
+   * - DR-7
+     - A write toggle and the register defaults made a reset of one domain
+       restart or skip tracking by hidden history. After an even number of
+       NUM_RB writes, cfg_rst_n alone restored NUM_RB to 273 without a
+       restart, and the tracker blended RBs that had never been written.
+     - medium
+     - No toggle crosses the clocks. Tracking restarts at a start-of-symbol
+       beat when CLEAR (a level) is set, when the copied NUM_RB differs
+       from the one in use, or after a core reset.
+     - Run. test=resets_cfg passes. It changes NUM_RB, resets cfg_clk
+       alone, and checks the restarted symbol bit-exact against the model.
+   * - DR-8
+     - Equalizer requests for RBs 273 to 319 map inside the fifth weight
+       SRAM, returned unwritten contents and were not counted.
+     - medium
+     - Any RB above 272 returns zero data with the fixed latency and counts
+       in BAD_ADDR.
+     - Run. test=errors passes, reading every word of RBs 272, 273, 319,
+       320 and 511 and then BAD_ADDR.
+   * - DR-9
+     - A start-of-symbol beat in the middle of an RB stalled the input for
+       good. The partial RB never completed, its buffer entries were never
+       read, and dmrs_ready stayed low.
+     - high
+     - An aborted symbol frees the partial RB's entries and clears the LS
+       accumulators and the element counter. The RBs already complete
+       finish.
+     - Run. test=errors passes, with NUM_RB = 3 and an abort at every
+       element position of RB 0 and of RB 2 (the first and the last RB),
+       and aborts of 273-RB symbols.
+   * - DR-10
+     - The fault of DR-3 seen from the budget. With a 24-cycle load and a
+       140-cycle solve a context was held 164 cycles against 144.
+     - high
+     - As DR-3.
+     - As DR-3.
+   * - DR-11
+     - The cell estimate and the repair allowance were low. The register
+       file needs about 16,000 cells, and each of the 1,104 SRAM inputs
+       needs hold buffering for the macro's 50 ps hold.
+     - medium
+     - The estimate is 54,500 cells before repair and 60,000 to 65,000
+       placed, and every SRAM channel leaves room for hold buffers.
+     - Planned. Cell counts of the first synthesis and of placement,
+       recorded in the runs table.
+   * - DR-12
+     - A 900 ps stage budget does not hold under the Vt mix. An RVT scan
+       flop leaves about 805 ps and an LVT one about 840 ps, and SLVT flops
+       would use most of the 28% SLVT allowance.
+     - medium
+     - Stages are budgeted at about 800 ps after an RVT or LVT flop.
+     - Planned. Placed timing at SS with the Vt counts recorded in the runs
+       table.
+   * - DR-13
+     - A core of 200 by 175 um is not at 53%. With scan flop areas the
+       cells and macros need about 200 by 188 um.
+     - low
+     - The plan states about 200 by 190 um, counted with scan flops, and
+       the first synthesis sets it.
+     - Planned. The utilization check of the floorplan in CI.
+   * - DR-14
+     - Sixteen chains, each in one clock domain and all balanced to 10%,
+       cannot be built. The cfg_clk domain has about 350 flops against
+       about 780 per chain.
+     - low
+     - Fifteen core_clk chains balanced to within 10%, and one cfg_clk
+       chain.
+     - Planned. The scan check in CI and the scan shift simulation through
+       every chain.
+
+Second reading
+==============
+
+A second reading of the fixed plan found the five cases in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-15
+     - The shadow registers were overwritten at every start-of-symbol beat,
+       while RBs of the previous symbol were still in the covariance unit,
+       the tracker or the solve engine. When the new symbol changed the
+       port mask, the forgetting shift, the load, the shrinkage or the
+       output scaling, or set CLEAR, those RBs finished with the new
+       symbol's settings and restart decision and their records no longer
+       matched the model.
+     - high
+     - Every RB carries the configuration and the restart decision copied
+       at its own symbol's start-of-symbol beat through the whole
+       pipeline.
+     - Run. test=inflight passes. Every configuration field, CLEAR,
+       NUM_RB and ENABLE are changed between symbols while at least two RBs
+       of the previous symbol are in flight, and the records match the
+       model.
+   * - DR-16
+     - The ready outputs were cleared from the first synchronizer stage,
+       which samples the raw reset and can be metastable. A reset edge near
+       a clock edge could then be seen by the ready registers and by the
+       second stage at different edges, so a port could accept a transfer
+       at the edge at which its logic entered reset.
+     - medium
+     - A third synchronizer stage. The ready outputs are cleared from the
+       second stage, which is resolved, and the domain reset comes from the
+       third, one cycle later.
+     - Partly run. test=resets_core passes at the ports. The clock-domain
+       crossing check of sign-off on the synchronizer structure is planned,
+       and no simulation can show the metastable case itself.
+   * - DR-17
+     - The latency budget left out the wait for the covariance unit. In a
+       sustained stream an RB's last element can be accepted 19 cycles
+       before its covariance pass can start. A 16-cycle gap in dmrs_valid
+       in mid-symbol followed by sustained input puts an RB off the solve
+       grid as well and gives 254 cycles, and one more accepted element
+       held outside the ring gives 258, above the limit of 256.
+     - high
+     - dmrs_ready keeps the accepted but unread elements at 14 or fewer,
+       counted in the input port register, the LS unit's input register and
+       the ring, and the budget carries the wait as an LS completion step of
+       4 to 19 cycles. The worst case is 254 cycles.
+     - Run. test=latency passes with a 16-cycle gap followed by 60
+       sustained RBs among its cases. Its worst RB is 242 cycles, from an
+       11-cycle gap before element 11 of an RB, the worst single gap that a
+       sweep found. The sweep is not a proof that 254 is never passed.
+   * - DR-18
+     - The tracker could read an RB's old covariance before its last update
+       had been written back. This happens with NUM_RB = 1 and back-to-back
+       symbols, where RB 0 returns at once, and with an abort just after
+       RB 0, where the next symbol's RB 0 follows closely.
+     - high
+     - The tracker reads an RB's two words at cycles 47 and 49 of its
+       covariance pass and writes them back at cycles 58 and 60. Passes
+       start at least 48 cycles apart, so a read always follows the
+       write-back of any earlier pass over the same RB.
+     - Run. test=inflight passes with 24 back-to-back symbols of
+       NUM_RB = 1 and an abort just after RB 0, checked bit-exact against
+       the model. The front end's unit check (make -C tests/front check)
+       covers 60 back-to-back one-RB symbols and eight aborts just after
+       RB 0, as reported in the chapter *Lielupe-CE front end*.
+   * - DR-19
+     - One inverse square root unit was needed for 4 x 17 = 68 cycles per
+       RB, which a unit with one operation in flight cannot give within a
+       48-cycle grid.
+     - high
+     - isqrt_unit has two interleaved threads. Two operations in flight
+       start an odd number of cycles apart, so that they use its multiplier
+       on opposite cycles.
+     - Run. make -C tests/solve faults refuses the injected colliding
+       inverse square roots (isqrt_multiply used twice), and the unit bench
+       (make -C tests/solve sim, seed 1) passes on the two-thread unit.

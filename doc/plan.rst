@@ -1,0 +1,515 @@
+..
+   plan.rst
+   Specification with floorplan, clocking and budgets
+
+===============
+Lielupe-CE plan
+===============
+
+.. sectnum::
+
+Design
+======
+
+Lielupe-CE estimates the DMRS channel and the interference-plus-noise
+covariance of one 100 MHz NR carrier (273 RBs at 30 kHz, four receive
+antennas, up to four layers). For every RB it writes a 512-bit record that
+holds the whitened channel and the inverse Cholesky factor of the regularized
+covariance, and the equalizer reads that record over its own port.
+
+The block is one hard macro named ``lielupe_ce`` on ASAP7, closed at
+983.04 MHz at SS, 0.63 V, 100 C with OCV. It holds about 50,000 placed cells
+(the specification's estimate, see `Size`_) and eight fakeram_256x128
+SRAMs. The design is flat, so the sign-off configuration has one level and
+flat timing is the level's own timing. Results are bit-exact to the C
+reference model, which defines every format, rounding point and order of
+summation.
+
+Data moves west to east. DMRS elements enter from the FFT on the west edge,
+the LS and covariance units work on one RB at a time, the tracker keeps
+per-RB covariance in three SRAMs, the solve engine factors it, and the weight
+buffer's five SRAMs are read by the equalizer on the east edge. A 148-bit
+data-element bus passes straight through the block from west to east in two
+register stages.
+
+What is seen at the ports and registers is specified in *Lielupe-CE
+interface*. What chip integration needs is in *Lielupe-CE integration notes*.
+
+Clocks and modes
+================
+
+The block has two clocks from one source, listed in the table below. Their
+rising edges coincide at every second core_clk edge, and every path between
+them is timed as a synchronous path.
+
+============  ============  ==========  ========  ==============================================
+Clock         Port          Frequency   Period    Used by
+============  ============  ==========  ========  ==============================================
+core_clk      core_clk      983.04 MHz  1.017 ns  data path, SRAMs, pass-through
+cfg_clk       cfg_clk       491.52 MHz  2.034 ns  AXI4-Lite slave and configuration registers
+============  ============  ==========  ========  ==============================================
+
+The SDC creates both clocks on their ports with zero-phase waveforms and no
+clock groups, and the sign-off configuration lists them as related clocks.
+Only registered levels cross between them. Configuration values are copied by
+the core at a start-of-symbol beat, and status counters are sampled by the
+cfg_clk side. No pulse, toggle or handshake crosses, so no behaviour depends
+on the phase of cfg_clk or on the history of the other domain.
+
+The sign-off modes are ``func`` and ``shift``. In ``func`` scan_en is held at
+0 by case analysis. In ``shift`` scan_en is 1 and both clocks run at 100 MHz
+(10 ns) as scan clocks.
+
+Resets
+======
+
+Each clock has its own active-low reset, core_rst_n and cfg_rst_n. Each is
+synchronized into its domain by a three-stage synchronizer behind the
+``reset_sync`` wrapper. The first stage samples the raw reset as data,
+because no ASAP7 scan flop has an asynchronous reset, and it can be
+metastable. The second stage (early_rst_n) clears the ready outputs
+(dmrs_ready, eq_req_ready, s_axi_awready, s_axi_wready, s_axi_arready), and
+the third stage (rst_n) is the domain reset. Every other register resets
+synchronously from rst_n or has no reset.
+
+The ready registers take early_rst_n, which changes exactly one cycle ahead of
+rst_n on both edges of the reset. A ready output is therefore low at every
+clock edge at which the logic behind it samples its reset. The last transfer
+before a reset and the first after it are accepted at edges at which that
+logic runs. The cycle-by-cycle rule at the ports is given in *Lielupe-CE
+interface*.
+
+The minimum reset lengths are listed in the table below.
+
+==========  ===============================  ===========================
+Reset       Minimum low time                 Domain reset asserted for
+==========  ===============================  ===========================
+core_rst_n  8 core_clk cycles (8.14 ns)      at least 6 core_clk cycles
+cfg_rst_n   4 cfg_clk cycles (8.14 ns)       at least 2 cfg_clk cycles
+==========  ===============================  ===========================
+
+A reset held for L cycles is sampled low at L consecutive edges of its clock.
+The first and the last of these samples can be metastable, so at least L - 2
+clean low samples pass through the synchronizer and the domain reset stays
+asserted for at least that many cycles. One cycle clears every register with
+a synchronous reset, and the rest is margin.
+
+A reset of one domain alone has the effects listed below. The other domain
+keeps running in both cases.
+
+* core_rst_n clears the open symbol, the RB buffer, the LS, covariance and
+  tracker pipelines, the solve engine's grid and pipelines, the weight
+  buffer's write queue and the status counters. Data registers, the solve
+  engine's register file and the SRAMs keep their contents. DMRS elements
+  accepted before the reset are discarded with their symbol, and RBs in flight
+  write no record and give no eq_rec_valid strobe. An equalizer read accepted
+  before eq_req_ready fell is still answered with its fixed latency, because
+  the response pipeline and the SRAM read register drain without reset. The first symbol after
+  the reset restarts tracking, so no RB blends with covariance from before the
+  reset.
+* cfg_rst_n returns the AXI4-Lite slave and every configuration register to
+  its reset value. A transaction in flight ends without a response, because
+  this reset is the interface's own and the fabric is reset with it. The core
+  copies the reset values at its next start-of-symbol beat. Tracking then
+  restarts only if the copied NUM_RB differs from the one in use (the reset
+  value is 273). Status counters live in the core domain and keep counting.
+
+The pass-through bus has no reset and is not affected by either reset.
+
+Ports
+=====
+
+Ports are grouped by interface, and each interface lies on one edge. The
+table below gives the pin count of each group and its input and output delay
+in ``func``.
+
+=====  ==================  ====  ======================================
+Edge   Interface           Pins  Budget (func)
+=====  ==================  ====  ======================================
+West   DMRS input           131  410 ps in and out, core_clk
+West   Pass-through entry   148  510 ps in, core_clk
+East   Equalizer port       152  460 ps in and out, core_clk
+East   Pass-through exit    148  510 ps out, core_clk
+North  AXI4-Lite            106  1,120 ps in and out, cfg_clk
+North  Clocks and resets      4  none
+North  Scan                  33  set in the shift SDC
+=====  ==================  ====  ======================================
+
+The west edge carries 279 pins, the east edge 300 and the north edge 143, or
+722 in all. The south edge carries none, because the SRAM row stands on it.
+Every output is driven from a register, and no path runs from an input port
+to an output port through logic. The scan ports stand in the RTL with
+scan_out tied low and are rewired when the chains are stitched.
+
+Data path
+=========
+
+The data path is a chain of units, each a module of its own, with the RB as
+the unit of work. The table below names them.
+
+================  ==============================  =====================================================================
+Unit              Modules                         Work per RB
+================  ==============================  =====================================================================
+DMRS input        dmrs_in, gold_seq               parses the start-of-symbol beat, seeds x2 from c_init and jumps 1,600 steps with a fixed GF(2) matrix, then advances 12 bits per RB
+LS unit           ls_unit                         descrambles type-1 DMRS, despreads the length-2 frequency OCC of both CDM groups and averages three pairs per port, giving H (4 antennas by 4 ports)
+RB buffer         rb_buffer                       a 16-entry ring of descrambled elements (16 x 136 bits), so that the next RB enters while the current one is read
+Covariance unit   cov_unit                        forms each element's residual against H for the active ports, rounds it to 12 bits and accumulates the 4x4 Hermitian outer product (16 real sums) with eight 12x12 multipliers, one element every 4 cycles
+Tracker           tracker                         reads the RB's old covariance, blends it with forgetting weight 2^-k, renormalizes to a shared exponent, writes it back, and passes the regularized covariance to the solve engine
+Solve engine      solve_engine, solve_seq,        Cholesky factor, its inverse, and the whitened channel G = L^-1 H, packed into the 512-bit record
+                  solve_regfile, solve_lane,
+                  isqrt_unit, solve_record,
+                  solve_field_round
+Weight buffer     weight_buffer                   writes the record as four words and serves the equalizer's reads
+Configuration     cfg_regs                        AXI4-Lite slave, configuration and status registers
+Pass-through      pass_through                    two register stages with no reset, no enable and no clock gate
+================  ==============================  =====================================================================
+
+The modules dmrs_in, gold_seq, ls_unit, rb_buffer, cov_unit and tracker form
+the front end under front_end. The solve engine's program is the generated
+package solve_program_pkg.
+
+Each RB carries the configuration that was copied at its own symbol's
+start-of-symbol beat through the whole pipeline. This covers the port mask,
+the forgetting shift, the diagonal load, the shrinkage shift, the output
+scaling and the restart decision. RBs still in flight when the next symbol
+starts therefore finish with their own symbol's settings.
+
+An element enters the RB buffer only when an entry is free. dmrs_ready keeps
+the accepted elements that the covariance unit has not yet read at 14 or
+fewer, counted in the input port register, the LS unit's input register and
+the ring. The input is therefore throttled to the covariance unit's rate of
+one RB every 48 cycles, and the limit bounds how early an RB's last element
+can be accepted ahead of its covariance pass (see `Latency and throughput`_).
+H moves through three registers. These are the LS result register, the
+register that the covariance unit reads during its pass, and the tracker's
+job register, which holds R and H until the solve engine takes the job. An
+assertion checks that the job is taken before the next covariance pass ends,
+so one job register is enough.
+
+A start-of-symbol beat before the last element of a symbol aborts it. The RB
+being received is dropped, its buffer entries are freed, and the LS
+accumulators and the element counter are cleared. RBs already complete finish
+normally. The tracker state and the records of the dropped RB and of later RBs
+keep their values. The chapters *Lielupe-CE front end*, *Lielupe-CE solve
+engine*, *Lielupe-CE equalizer port* and *Lielupe-CE registers* give the
+cycle-level behaviour of each unit.
+
+Memories
+========
+
+All eight memories are fakeram_256x128 macros (16.72 um by 84 um, single
+port, 128-bit words, pins on one long edge on M4), each behind the
+``sram_256x128`` wrapper. The wrapper registers the request beside the macro
+pins and registers the read data before any arithmetic, so a request
+presented in cycle t returns its data in cycle t + 3, and the read data holds
+the last word read. The blend adders and the register file therefore see a
+register, not the macro's 240 ps clock-to-output and the wire.
+
+The table below gives the contents and address mapping.
+
+====================  ========================================  ================================================
+Instances             Content                                   Mapping
+====================  ========================================  ================================================
+u_track_sram[0..2]    covariance, two words per RB (546 words)  word w = 2 x rb + j, SRAM w[9:8], address w[7:0]
+u_weight_sram[0..4]   records, four words per RB (1,092 words)  word w = 4 x rb + j, SRAM w[10:8], address w[7:0]
+====================  ========================================  ================================================
+
+The four words of a record lie in one SRAM. The only Liberty view of the
+macro is typical, so sign-off applies a 10% derate to it, and every figure
+that rests on the macro's timing or power is an estimate.
+
+In the weight buffer an equalizer read wins the SRAM. A word write that has
+waited 4 cycles holds eq_req_ready low for one cycle and is written then, so
+a word write never waits more than 4 cycles and the equalizer's accepted
+reads keep their fixed latency.
+
+Solve engine
+============
+
+The solve engine has N_LANES complex multiply-accumulate lanes (a parameter
+of 1 to 3, planned 2). A lane multiplies two 18-bit complex operands with
+four 18x18 multipliers in two pipeline stages, rounds half up and saturates
+each product to 18 bits, and accumulates. Operands are read into registers in
+their own cycle, so no register file mux feeds a multiplier in the same
+cycle. A dependent lane operation takes 5 cycles (read, two multiply stages
+with rounding and saturation, accumulate, write).
+
+The shared register file holds three RB contexts of 32 complex entries, which
+are R and its factor with the inverse diagonal, the inverse factor's
+off-diagonal, and H then G. It is 96 x 36 bits of flip-flops behind
+per-entry clock gates, with two read ports and one write port per lane, one
+read and one write port for the inverse square root, and a load port that
+writes a whole context at once.
+
+The inverse square root normalizes its input by an even shift, looks up a
+64-entry seed and runs two Newton steps y(3 - d y^2)/2 on its own two-stage
+18-bit multiplier, about 17 cycles in all. Column j of the Cholesky factor
+waits on the inverse square root of its diagonal, so one RB's dependent chain
+is four inverse square roots, six dependent lane operations and a tail of
+about 12 cycles. One RB needs the inverse square root for 4 x 17 = 68
+cycles, which a unit with a single operation in flight cannot give within a
+48-cycle grid. isqrt_unit therefore has two threads. Two operations in
+flight start an odd number of cycles apart, so that they use the multiplier
+on opposite cycles.
+
+A fixed program, one instruction per lane per cycle, overlaps three RBs on a
+48-cycle grid and restarts its grid at the next RB's arrival when no RB is in
+flight. The whole job, R and H, is written into a free context in the cycle
+of its acceptance. The record packer captures the inverse factor and G from
+the lane and inverse square root write ports, so a context is held for less
+than 144 cycles. The program is a table
+derived by a committed script from the operation list and the lane latencies
+for the chosen N_LANES. The script keeps the model's order of every sum and
+checks, for every cycle, port use, inverse square root occupancy and the
+lifetime of every entry across the three contexts. With two lanes the program
+uses 78 of the 96 lane slots of each 48-cycle window. One lane has only 48
+slots and cannot meet 48 cycles per RB, so N_LANES is 2 or 3. The program
+table, the number formats and the record layout are given in the chapter
+*Lielupe-CE solve engine*.
+
+Configuration and status
+========================
+
+Configuration registers live in the cfg_clk domain and are copied into
+core_clk shadow registers at each start-of-symbol beat, so a write takes
+effect at the next symbol. All of them are levels. Tracking restarts at a
+start-of-symbol beat when CLEAR is set, when the copied NUM_RB differs from
+the one in use, or at the first symbol after a core reset. A restarted symbol
+writes every RB without blending, and the restart stays pending until a
+symbol completes. Status registers count symbols, records, aborted symbols,
+elements without a symbol, bad equalizer addresses and RBs with a saturated
+product. The register map is given in *Lielupe-CE interface* and the fields
+in the chapter *Lielupe-CE registers*.
+
+Latency and throughput
+======================
+
+Two lanes complete one RB every 48 cycles. A sustained 273-RB symbol
+therefore takes 273 x 48 = 13,104 cycles plus the pipeline fill, about
+13,300 cycles in all. The equalizer consumes one RB every 128 cycles
+(273 x 128 = 34,944 cycles a symbol), so the block stays ahead of it.
+
+The latency runs from the acceptance of an RB's last DMRS element to its
+eq_rec_valid strobe, without contention at the weight buffer. Its worst case
+combines two waits. The first is the wait for the covariance unit. In a
+sustained stream the last element of an RB can be accepted up to 19 cycles
+before the covariance pass of that RB can start, because the pass of the
+previous RB still runs. The LS completion step therefore takes 4 to 19
+cycles. The second is the wait for the solve program's next 48-cycle window,
+0 to 47 cycles, for an RB that arrives off the grid while other RBs are in
+flight. A 16-cycle gap in dmrs_valid in mid-symbol followed by sustained
+input meets both. The budget is given in the table below.
+
+=======================================================================  ==========
+Step                                                                     Cycles
+=======================================================================  ==========
+LS completion, wait for the covariance unit and transfer of H            4 to 19
+Covariance over 12 elements, with pipeline                               54
+Tracker blend, normalization and regularization                          8
+Wait for the next program window                                         0 to 47
+Solve                                                                    120
+Four word writes                                                         6
+Total                                                                    192 to 254
+=======================================================================  ==========
+
+The tracker reads the old covariance during the covariance pass, and the
+record fields are captured as the lanes produce them, so neither adds a step.
+The front end offers the job 65 cycles after the last element without a
+wait for the covariance unit and at most 72 cycles under sustained input,
+against 66 to 81 cycles in the budget for the first three steps, as the
+chapter *Lielupe-CE front end* reports from its unit check. The solve
+engine's program takes 118 cycles from the job's acceptance to
+record_valid, and the weight buffer strobes the record 5 cycles after it,
+against 120 and 6 in the budget.
+
+The specification's limit is 256 cycles, so 2 cycles remain in the worst
+case. The limit of 14 accepted but unread elements is what holds the first
+step at 19 cycles. Each further element accepted ahead of the pass would add
+4 cycles, and one element held outside the ring would give 258.
+
+A word write that meets equalizer reads of its SRAM waits at most 4 cycles,
+so the strobe of a record can come at most 16 cycles later than without
+contention, and that contention lies outside the limit.
+
+The testbench measures the worst RB of a sustained symbol, of a symbol with
+a one-cycle gap in dmrs_valid, of a symbol with a 16-cycle gap followed by
+sustained input, and of RBs arriving every 129 and every 145 cycles, with no
+equalizer traffic. rb_cycles is the number of cycles from the first to the
+last eq_rec_valid of a sustained 273-RB symbol, divided by 272 and rounded
+up. The table below gives both figures with the run that prints them, as
+measured on the current RTL.
+
+==================  =============  ================  ========
+Figure              Run            Budget or limit   Measured
+==================  =============  ================  ========
+rb_cycles           test=workload  48                48
+latency_cycles      test=latency   256               242
+==================  =============  ================  ========
+
+The latency run includes the 16-cycle gap case and the worst pattern that a
+sweep of gap lengths, gap positions and RB spacings found, an 11-cycle gap
+before element 11 of an RB. It gives 242 cycles, 12 below the budgeted worst
+case of 254. This equals 72 + 47 + 118 + 5, the sum of the longest measured
+time of each part, and the 12 cycles are the budget's margin over the front
+end (81 against 72), the solve (120 against 118) and the writes (6 against
+5). The sweep is not a proof of the worst case.
+
+Timing budgets
+==============
+
+Every port budget is the period less the setup uncertainty of 30 ps and the
+external delay. The table below gives the time left inside the block from an
+input port to its first register, or from the last register to an output
+port.
+
+==================  ========  ==============  =====================================
+Interface           Period    External delay  Left inside the block
+==================  ========  ==============  =====================================
+DMRS input          1,017 ps  410 ps          1,017 - 30 - 410 = 577 ps
+Pass-through        1,017 ps  510 ps          1,017 - 30 - 510 = 477 ps
+Equalizer port      1,017 ps  460 ps          1,017 - 30 - 460 = 527 ps
+AXI4-Lite           2,034 ps  1,120 ps        2,034 - 30 - 1,120 = 884 ps
+==================  ========  ==============  =====================================
+
+Every port therefore meets a register within a few cells of its pin, and the
+registers on port paths arrive within 30 ps of the mean clock arrival at
+every corner. A path between core_clk and cfg_clk has one core_clk period,
+because the cfg_clk edges coincide with every second core_clk edge.
+
+Inside the block a stage has 1,017 - 30 = 987 ps. An RVT scan flop's
+clock-to-output and setup at SS leave about 805 ps of it, and an LVT flop's
+about 840 ps, so a stage is budgeted at about 800 ps of logic and wire at SS
+with OCV. That is half of a rounded 18x18 multiplication, one register file
+read, or one SRAM access. Flip-flops are RVT or LVT, because about 13,000
+SLVT flops would take most of the SLVT allowance of the Vt mix. Hold is
+closed at FF with 8 ps of uncertainty, and each SRAM input needs about 50 ps
+of hold.
+
+Floorplan
+=========
+
+The core is about 200 um wide and 190 um tall. The eight SRAMs form one row
+along the south edge, flush with the core edge, in unrotated or mirrored
+orientation only. They stand in four pairs whose pin edges face a shared
+channel that holds their interface registers, and the pairs abut back to
+back. A column at each end of the row holds the pass-through stages. The row
+is laid out from west to east as listed in the table below.
+
+==============  ===================================  ========  =========
+Position        Content                              Width     Subtotal
+==============  ===================================  ========  =========
+West column     pass-through stage 1                 15 um     15.00 um
+Pair 1          u_track_sram[0], channel,            42.44 um  57.44 um
+                u_track_sram[1]
+Pair 2          u_track_sram[2], channel,            42.44 um  99.88 um
+                u_weight_sram[0]
+Pair 3          u_weight_sram[1], channel,           42.44 um  142.32 um
+                u_weight_sram[2]
+Pair 4          u_weight_sram[3], channel,           42.44 um  184.76 um
+                u_weight_sram[4]
+East column     pass-through stage 2                 15 um     199.76 um
+==============  ===================================  ========  =========
+
+Each pair is 2 x 16.72 + 9 = 42.44 um. The row takes
+8 x 16.72 + 4 x 9 + 2 x 15 = 199.76 um, which sets the core width at
+200 um. The macro pins sit on the west long edge in the unrotated
+orientation, so the western SRAM of each pair is mirrored to face its
+channel. A channel holds the request and read data registers of two SRAMs,
+2 x (138 + 128) = 532 flops or about 194 um² of SDFHx1, plus the hold
+buffers on their 276 inputs, about 30% of its 9 x 84 = 756 um².
+
+The core height follows from the utilization. The core of 200 x 190 um is
+38,000 um², and the eight macros take 8 x 16.72 x 84 = 11,236 um² of it
+(29.6%). At the 53% starting utilization (cells and macros over the core,
+counted with scan flops) 20,140 um² is occupied, which leaves 8,904 um² for
+standard cells. About 13,000 SDFHx1 flops at 0.3645 um² take 4,739 um², and
+the other 41,500 cells of the estimate (see `Size`_) average 0.10 um². The
+aspect ratio is 200 / 190 = 1.05, inside the specification's 1.0 to 1.3. The
+first synthesis gives the cell area on which the outline is settled.
+
+The SRAM row is 84 um tall and leaves a logic band of 106 um above it. The
+band follows the data flow. The DMRS input, Gold sequence, LS unit, RB buffer
+and covariance unit lie in the west third, the tracker control above its SRAM
+channels, the solve engine at the centre, and the record packing and
+equalizer port in the east third. The AXI4-Lite slave, the configuration
+registers and the reset synchronizers lie along the north edge.
+
+The pins are placed as listed in the table below, with the room each pin has
+along its edge.
+
+=====  ===================  ====  ===========================  ============
+Edge   Group                Pins  Span                         Per pin
+=====  ===================  ====  ===========================  ============
+West   pt_in                 148  macro band, 84 um            0.57 um
+West   DMRS input            131  logic band, 106 um           0.81 um
+East   pt_out                148  macro band, 84 um            0.57 um
+East   Equalizer port        152  logic band, 106 um           0.70 um
+North  AXI4-Lite, clocks,    143  whole edge, 200 um           1.40 um
+       resets and scan
+=====  ===================  ====  ===========================  ============
+
+pt_out leaves at the same heights as pt_in in the same bit order. The bus
+crosses over the macros on M6, which the macros leave free (they block M1 to
+M4), so it stays out of the logic band. On M6 at 64 nm pitch the 84 um band
+offers 1,312 tracks, about 6% of which lie under the M6 power straps (a pair
+0.672 um wide every 10.8 um), and the bus takes 148 of the rest. The DMRS and
+equalizer pins sit on M4, the pass-through pins on M6 and the north pins on
+M5. The channels and the
+columns are the only placement sites in the macro band, so any repeater on
+the bus is placed there.
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps (M5 over the SRAMs to reach their M4 supply pins), and an M8 and M9
+mesh that carries nothing else. The block's supply pins are its M9 straps.
+Static IR drop stays within 3% per rail (18.9 mV at 0.63 V) with each SRAM
+counted at 3.5 mW while accessed, so the eight SRAMs draw at most 28 mW, or
+44 mA.
+
+core_clk enters at the middle of the north edge and is distributed by a
+balanced trunk to leaf clusters. The SRAM clock pins are taken off the macro
+tree and joined to the register tree. cfg_clk's tree is balanced to
+core_clk's at the registers that cross between them.
+
+Scan and Vt mix
+===============
+
+Every flip-flop is a scan flop (SDFH, whose QN output inverts the chain).
+Sixteen chains are stitched by location after the first global placement.
+Fifteen are on core_clk and balanced to within 10%, and one is on cfg_clk,
+because the cfg_clk domain holds about 350 flops against about 780 per
+chain. No chain ends on a synchronizer's first stage. Clock gates are ICG
+cells behind the ``clock_gate`` wrapper with their SE pin on scan_en.
+
+Synthesis may use SLVT, LVT and RVT cells, and no SRAM-flavour cells. After
+first closure a recovery stage on the routed database swaps cells to slower
+flavours by slack, until SLVT is at most 28% of cells and RVT at least 30%,
+with setup and hold still met at SS and FF. The run records give the Vt
+counts and TT leakage before and after recovery.
+
+Size
+====
+
+The cell estimate below is for two lanes before the clock tree and repair
+buffers.
+
+==================================================================  =======
+Unit                                                                Cells
+==================================================================  =======
+DMRS input, Gold sequence and LS unit with its result register        5,500
+RB buffer                                                             4,000
+Covariance unit with its H register                                   5,500
+Tracker                                                               4,000
+Solve engine                                                         30,700
+Weight buffer and equalizer port                                      2,500
+Configuration, pass-through, resets and clock gates                   2,300
+Total                                                                54,500
+==================================================================  =======
+
+The solve engine's share is made up of the lanes (11,000), the register file
+(16,000), the pending-H register (700), the inverse square root (1,500) and
+the program (1,500). About 13,000 of the cells are flip-flops. Hold buffers
+on the 8 x 138 = 1,104 SRAM inputs, the clock tree and repair add 10% to
+20%, so the estimate is 60,000 to 65,000 placed cells against the
+specification's estimate of about 50,000. The first synthesis gives the
+count on which N_LANES and the planned size are settled, and the runs table
+records it.
