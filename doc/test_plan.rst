@@ -1,0 +1,440 @@
+..
+   test_plan.rst
+   Top-level testbench runs and what each checks
+
+======================
+Lielupe-CE test plan
+======================
+
+.. sectnum::
+
+Testbench
+=========
+
+The top-level testbench ``lielupe_ce_tb`` (tb/lielupe_ce_tb.sv) drives every
+port of ``lielupe_ce`` and checks every output in every cycle against
+*Lielupe-CE interface*, *Lielupe-CE registers* and *Lielupe-CE equalizer
+port*. Its checks come from those documents and the reference model alone,
+not from the RTL. Records are compared bit-exact with the C reference model.
+
+Each run reads one vector file, tests/cases/NAME.vec, chosen by the plusarg
+``+test=NAME``, and the clock period from ``+period_ns``. The vector files are
+written by the scenario driver model/main.c, which calls the model's front end
+and solve engine and writes the stimulus with the records it expects. They are
+generated files. ``make -C model`` rebuilds them, and ``make -C model
+check-vectors`` fails when the committed files differ from what the model
+writes. A generated element stream is given by its generator state and
+rebuilt inside the bench with the same xorshift generator, so the stimulus
+of a 273-RB symbol takes a few kilobytes and its expected records about 38
+kilobytes.
+
+The bench has three parts. The core_clk process drives the DMRS input, the
+equalizer port and the pass-through bus, and checks them. The cfg_clk process
+is the AXI4-Lite master and checks the slave. A sequencer reads the vector
+file and acts only at falling edges of core_clk, so it never races either
+edge process. Inputs change just after a rising edge, and outputs are sampled
+at the rising edge, so a sampled value is the one of the cycle that ends at
+that edge. cfg_clk has twice the core_clk period from the same process, and
+its rising edges coincide with every second core_clk edge.
+
+Both resets are held low from time 0 for their minimum lengths (8 core_clk
+cycles, which is also 4 cfg_clk cycles) and released. No output is judged
+before its domain has left that first reset.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints
+a line starting with ``BENCH FAIL``, the run goes on, and the run ends with
+``BENCH FAIL NAME: N errors``. A watchdog ends a run that passes its cycle
+limit, and every wait of the sequencer has a time-out that fails the run.
+
+Checks in every cycle
+=====================
+
+The table below lists the checks that the bench makes in every cycle of every
+run. Edges E and R are the first edges at which a domain's reset input is
+sampled low and high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port or event
+     - Check
+   * - Readies in reset
+     - dmrs_ready, eq_req_ready, s_axi_awready, s_axi_wready and s_axi_arready
+       are low at every edge from E + 3 to R + 2 of their domain, and no
+       transfer is accepted there.
+   * - dmrs_ready
+     - Outside reset it is low only when at least 14 beats can be unread. The
+       bench bounds the unread beats by counting every beat accepted since the
+       input was last idle for 400 cycles, plus the elements of a partial RB.
+       A beat offered for 300 cycles without acceptance fails.
+   * - eq_req_ready
+     - Outside reset it is low for one cycle at most, only while a record's
+       last element has been accepted and its strobe has not come, and only
+       after at least four requests were accepted in the 12 cycles before.
+   * - eq_rsp_valid
+     - High exactly in cycle t + 4 for a request accepted in cycle t, also
+       across a core reset, and low otherwise.
+   * - eq_rsp_data
+     - Zero while eq_rsp_valid is low. With eq_rsp_valid high it equals the
+       word of the current record. While a newer record of that RB has its last
+       element accepted and has no strobe yet, either the old or the new word
+       is taken. An RB above 272 returns zero. Words of records not written
+       since the last core reset, and of a request accepted at E + 2, are not
+       compared.
+   * - eq_rec_valid
+     - Each strobe names an RB whose next expected record has had its last
+       element accepted. RBs of one symbol strobe in increasing order. No
+       strobe at edges E + 3 to R + 2, and records in flight at a core reset
+       are dropped from the expected list.
+   * - RB latency
+     - From the acceptance of an RB's last element to its strobe, at most 256
+       cycles when no equalizer request was accepted in between, and at most
+       272 cycles otherwise (the 21-cycle strobe with contention of
+       *Lielupe-CE equalizer port*, 16 cycles above the uncontended 5).
+   * - pt_out
+     - Equals pt_in of two cycles earlier, every bit, in every cycle after the
+       first reset. pt_in takes a new random value every cycle.
+   * - AXI4-Lite readies
+     - Outside reset awready is high unless an AW was accepted and its B
+       handshake has not happened, and likewise wready with W and arready
+       with AR to R.
+   * - AXI4-Lite responses
+     - bvalid is low at edge w + 1 and high at w + 2, where w is the later of
+       the AW and W handshakes. rvalid is low at a + 1 and high at a + 2 after
+       the AR handshake a. Both hold, with bresp, rdata and rresp unchanged,
+       until their handshake. Every response matches an accepted transaction,
+       in order, with the expected response code and data. None is required
+       from edge E on, and none may appear from E + 4 to R + 2.
+   * - Unknown values
+     - No control output of either domain is unknown after its first reset,
+       nor eq_rec_rb with eq_rec_valid, bresp with bvalid, or rdata and rresp
+       with rvalid.
+   * - Idle inputs
+     - dmrs_data, dmrs_sos, eq_req_addr, the AXI4-Lite addresses, data and
+       strobes and scan_in carry random values whenever their valid is low.
+
+Runs
+====
+
+The sign-off configuration runs the bench once for each entry below, and each
+run is named after its plusargs. The table gives what each run drives and
+checks beyond the checks of section 2, and the design review findings it
+covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 53 30
+
+   * - Run
+     - Drives and checks
+     - Review findings
+   * - test=workload
+     - Two sustained 273-RB symbols at default settings. Every record is read
+       in full after its strobe. RECORDS is read twice while it counts and must
+       lie between its value 16 cycles before the AR handshake and the count at
+       the R handshake. Prints FIGURE rb_cycles and gives the activity for
+       power.
+     - DR-2, DR-3, DR-4, DR-5, DR-10
+   * - test=latency
+     - No equalizer requests while RBs are in flight. A 273-RB symbol with 60
+       sustained RBs, a one-cycle gap before each element position of RBs 60
+       to 71, 28 sustained RBs, a 16-cycle gap followed by 60 sustained RBs,
+       40 RBs every 129 cycles, 40 every 145 cycles and 33 sustained RBs. A
+       230-RB symbol from idle with RBs every 145 and every 129 cycles, a
+       16-cycle gap and 40 sustained RBs, 48 RBs every 49 cycles (which walk
+       through every phase of the solve grid, since an RB is always in
+       flight), six RBs at each of 50, 52, 56, 60, 64, 72 and 96 cycles, 32
+       RBs with random gaps, and the gaps below. A 24-RB symbol from idle with
+       11 idle cycles before element 11 of RB 10, the worst single gap found.
+       Every record is read after each symbol has finished. Prints FIGURE
+       latency_cycles, the worst RB.
+     - DR-1, DR-17
+   * - test=resets_core
+     - core_rst_n alone at its minimum length in mid-symbol, with DMRS beats,
+       equalizer reads and AXI4-Lite reads and writes offered in every cycle
+       around both reset edges, and the next start-of-symbol beat offered
+       from E + 4, so that it is the first transfer after the reset. Then a
+       reset at each of ten cycles after the last element of a one-RB
+       symbol, both resets together and with the cfg_clk reset 3 cycles
+       before and after, and a 40-cycle reset during equalizer reads.
+       Counters read 0 after each core reset and the first symbol after it
+       restarts tracking.
+     - DR-6, DR-16 (at the ports)
+   * - test=resets_cfg
+     - cfg_rst_n alone at its minimum length in mid-symbol, with traffic in
+       every cycle. Read-write registers return to their reset values, the
+       counters keep theirs, and the symbol in flight keeps its settings.
+       NUM_RB changed to 20, then a cfg_clk reset alone, so the next symbol
+       (273 RBs) restarts. A cfg_clk reset at each of eight cycles after the
+       B handshake of a configuration write, and a 20-cycle reset in
+       mid-symbol.
+     - DR-6, DR-7
+   * - test=errors
+     - Three elements before any symbol. A full symbol, then reads of every
+       word of RBs 272, 273, 319, 320 and 511. A 273-RB symbol aborted before
+       its last element, a second one aborted at element 0 of RB 2, and with
+       NUM_RB = 3 an abort at every element position of RB 0 and of RB 2.
+       Five elements after a completed symbol. ABORTS, ORPHANS and BAD_ADDR
+       are read.
+     - DR-8, DR-9
+   * - test=contention
+     - A 273-RB symbol with a random equalizer read in every cycle, then two
+       80-RB symbols with reads in every cycle aimed at the SRAM of the record
+       being written, which also reads records while they are written.
+       eq_req_ready falls and the checks of section 2 apply to each fall.
+       The DMRS input is sustained, so dmrs_ready throttles it, and the AXI4
+       responses are delayed at random.
+     - DR-3 (contention)
+   * - test=saturation
+     - With NUM_RB = 8, symbols of constant -1, constant +1 - 2^-15,
+       alternating extremes, full-scale random and zero elements, at default
+       settings and with no load, no shrinkage, full output scaling and no
+       forgetting. Four sustained 48-RB symbols in which each RB has its own
+       level, so saturating and clean RBs alternate in the solve engine,
+       under four settings of load, scaling, shrinkage and forgetting.
+       Symbols with one antenna silent or at one LSB, with loads from 1 to
+       4096, so that the silent antenna's diagonal lies from 0 to 64 units
+       of Q0.17, on both sides of the inverse square root's saturation.
+       Full-scale values of random sign with PORT_MASK 0x5, 0xA and 0xF, so
+       that a residual passes the 12-bit clamp in both directions. Clean
+       high-power channels with load 1 and 0xFFFF. SATURATIONS must match the
+       model after each of these symbols.
+     - none
+   * - test=config
+     - Structured symbols (a per-RB channel, a rank-one interferer and noise,
+       with the DMRS of section 3 of *Lielupe-CE interface*) with NUM_RB = 3
+       for FORGET 0, 1, 3, 7 and 15, DIAG_LOAD 0, 1, 0x40, 0x1234 and 0xFFFF,
+       SHRINK 0, 1, 4 and 15, OUT_SCALE 0, 3 and 15, every PORT_MASK, CLEAR
+       held for two symbols, a restarted symbol aborted after RB 0 and
+       followed by one that must restart with CLEAR at 0, a symbol with
+       ENABLE = 0, a disabled 5-RB symbol cut short by an enabled 3-RB one
+       (no abort, and no restart since the NUM_RB in use stays 3), and
+       NUM_RB 1, 2, 7, 7 and 3.
+     - none
+   * - test=inflight
+     - 24 back-to-back symbols with NUM_RB = 1, an abort just after RB 0, and
+       changes of PORT_MASK, FORGET, DIAG_LOAD, SHRINK, OUT_SCALE, CLEAR,
+       NUM_RB and ENABLE written after the last element of a symbol with the
+       next start-of-symbol beat offered in the cycle after the B handshake.
+       The run fails unless at least two RBs of the previous symbol are in
+       flight when each of the first four groups of writes starts. Then
+       writes of every field while the elements of a blending 40-RB symbol
+       are still being accepted, which must change only the next symbol,
+       and again during the restarted 30-RB symbol that follows and during
+       the blending one after it. That last group sets ENABLE to 0, and
+       the symbol's last RB comes after 150 idle cycles, so a disabled
+       symbol's start beat follows its last element at once. The enabled
+       symbol after the disabled one blends.
+     - DR-15, DR-18
+   * - test=axi
+     - Reset values, writes in each order (AW first, W first, together) to
+       every read-write register with read-back, all 16 strobe patterns,
+       NUM_RB strobes that give a legal and an illegal value, refused NUM_RB
+       values, unmapped addresses, writes to the counters, byte addresses
+       within a register, a read and a write of one register in one cycle for
+       every register, and the counters after a symbol, orphans, an abort and
+       a bad equalizer read.
+     - none
+
+Vector files
+============
+
+A vector file is a list of commands, one a line. Numbers are hexadecimal
+except counts, cycles, symbols and RBs, which are decimal. Lines starting
+with ``#`` are comments. The commands are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Command
+     - Action
+   * - ``L cycles``
+     - Watchdog limit of the run in core_clk cycles
+   * - ``S seed``
+     - Seed of the bench's own random choices
+   * - ``k state``
+     - State of the element generator
+   * - ``w addr data strb order resp``
+     - AXI4-Lite write, waiting for its response. Order 0 offers AW and W
+       together, 1 AW first and 2 W first.
+   * - ``W addr data strb order resp``
+     - The same write without waiting. The next DMRS beat is held until its
+       B handshake, so it is accepted in the cycle after it at the earliest.
+   * - ``r addr data resp``
+     - AXI4-Lite read with its expected data and response
+   * - ``n addr``
+     - Read of RECORDS checked against the strobes counted by the bench
+   * - ``b addr data strb old new wresp rresp``
+     - Read and write of one register offered in one cycle
+   * - ``a raddr old new waddr wdata``
+     - Reads and writes in every cycle until ``A``, the reads expecting
+       ``old`` before a cfg_clk reset and ``new`` after it
+   * - ``s c_init``
+     - Start-of-symbol beat, with random bits 127:31
+   * - ``p count shift``
+     - Generated elements, each half shifted right by ``shift``, or for a
+       shift of 16 set to +32767 or -32768 by its sign
+   * - ``P count shift antenna mask``
+     - Generated elements with the word of one antenna ANDed with ``mask``
+   * - ``c count data``
+     - The same element ``count`` times
+   * - ``e data``
+     - One element, antenna 3 in the leftmost digits
+   * - ``g cycles``
+     - Idle cycles before the next beat
+   * - ``x symbol rb record``
+     - Record completed by the last beat queued, bit 511 leftmost
+   * - ``f symbol``
+     - Symbol whose strobes give rb_cycles
+   * - ``y``, ``i``, ``t cycles``
+     - Wait until every beat is accepted, until the block is idle, or a
+       number of cycles
+   * - ``z count``
+     - Fail unless at least ``count`` RBs are in flight
+   * - ``v``
+     - Fail unless beats are still queued. The scenario waits with ``y``
+       for the first RBs of the symbol before writing, so the queued beats
+       belong to the open symbol.
+   * - ``m mode``
+     - Equalizer reader off (0), reads of each record after its strobe (1),
+       and a random read in every cycle as well (2), or one aimed at the SRAM
+       being written (3)
+   * - ``q addr``, ``Q``
+     - One equalizer read, or every word of every RB
+   * - ``h core cfg delay offset``
+     - After ``delay`` cycles, core_rst_n low for ``core`` core_clk cycles
+       and cfg_rst_n low for ``cfg`` cfg_clk cycles, offset by ``offset``
+       core_clk cycles. A length of 0 leaves that reset alone. At E + 3 of a
+       core reset the queued beats and expected records are dropped and the
+       next commands run while the reset is still low.
+   * - ``E``
+     - End of the run once the block is idle
+
+Figures
+=======
+
+The figures below are printed by the runs named. rb_cycles is the number of
+cycles from the first to the last eq_rec_valid of the second symbol of
+test=workload divided by 272 and rounded up. latency_cycles is the worst RB
+of test=latency from the acceptance of its last element to its strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Run
+     - Value
+     - Limit
+   * - rb_cycles
+     - test=workload
+     - 48
+     - 48
+   * - latency_cycles
+     - test=latency
+     - 242
+     - 256
+
+Both values come from Verilator 5.046 runs of the bench on the RTL of this
+revision, and the four-state simulator gave the same values from the same
+vectors. The worst latency
+pattern was found by sweeping the length (1 to 60 cycles) and the element
+position (0 to 11) of one idle gap in a sustained stream, a second gap after
+it, and RB spacings from 48 to 260 cycles. No pattern gave more than 242
+cycles, against the 254 of the plan's budget, but the sweep is not a proof
+of the worst case.
+
+Mutants and coverage
+====================
+
+The sign-off mutant check (``signoff run signoff/lielupe_ce.toml --only
+mutants``) on this revision and these vectors caught 27 of the 30 mutants
+drawn over all modules and 15 of the 20 drawn in control logic, against bars
+of 26 and 14. The table below lists the survivors and what was done about
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Status
+   * - 0
+     - cov_unit.sv:309, bit 27 of a 28-bit covariance sum inverted
+     - The top bit of the sum. No run drives a sum that far, and whether
+       any input can was not analysed.
+   * - 22, 28
+     - solve_regfile.sv:62, lane_hit of context 2 entries 5 and 14
+     - Not analysed. No stimulus at the ports was found for them.
+   * - 90
+     - isqrt_unit.sv:247, output saturation flag stuck at 0
+     - test=saturation drives a silent antenna with loads that put its
+       diagonal from 1 to 64 units, across the output saturation, and the
+       mutant still survives. Those RBs probably saturate another flagged
+       value as well, which was not proved.
+   * - 91
+     - isqrt_unit.sv:62, step load stuck at 1 in multiply_hit
+     - Not analysed.
+   * - 101
+     - solve_record.sv:210, context saturation match stuck at 0
+     - test=saturation mixes saturating and clean RBs in sustained symbols,
+       and the mutant still survives. Not analysed further.
+   * - 105
+     - dmrs_in.sv:161, load condition of symbol_forget_shift inverted
+     - The register then also takes the copy made at a disabled symbol's
+       start beat. test=inflight sends a disabled start beat directly after
+       the last RB of a blending symbol, and the mutant still survives.
+       The last RB appears to take its settings before the disabled copy
+       arrives, which was reasoned and not proved.
+   * - 107
+     - solve_seq.sv:60, busy stuck at 1
+     - The solve grid then never restarts for an RB that arrives at an idle
+       block, which adds up to 47 cycles. That stays inside the 256-cycle
+       limit, and no document gives a tighter latency for such an RB, so
+       no check at the ports can see it.
+
+The sign-off coverage check (``--only coverage``) passed on the same
+revision. The three branches that no run reaches are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Branch
+     - Status
+   * - isqrt_unit.sv:218, a product below -131072
+     - Not reached, and not analysed.
+   * - solve_field_round.sv:23, a field shift below -20
+     - Needs an exponent of 32 or more at OUT_SCALE 0, which the 5-bit even
+       exponent of *Lielupe-CE solve engine* cannot hold. Reasoned, not
+       proved.
+   * - tracker.sv:344, a rounded mantissa of exactly 16384
+     - Not reached, and not analysed.
+
+What is not checked
+===================
+
+The bench shows that saturating inputs give the model's records and the
+model's SATURATIONS count. It does not show that every product of the
+design saturates at least once, because neither the ports nor the model
+report which products saturated.
+
+The bench cannot see when the covariance unit reads an element, so the rule
+for dmrs_ready is checked as a bound, and sustained throughput is checked by
+rb_cycles. The exact cycle in which eq_req_ready falls is not predicted, only
+the conditions it needs. A counter read is checked exactly only when the
+block is idle, and RECORDS in the workload run is checked against a window.
+
+Records written before a core reset are not compared after it, since they
+read as undefined until written again. The shift mode and the scan chains
+are not exercised by this bench.
+
+No run in the list starts from a random state of the design. With
+``+verilator+rand+reset+2`` the runs pass for seeds 4, 5, 7, 8, 9 and 11,
+and stop at the first clock edge for seeds 1, 3, 6 and 10 on two assertions
+of the design (isqrt_unit.sv:332 and tracker.sv:473). Those assertions are
+enabled by the domain reset, which a random start can leave high until the
+reset input has passed the synchronizer.
