@@ -510,6 +510,31 @@ The solve engine's share is made up of the lanes (11,000), the register file
 the program (1,500). About 13,000 of the cells are flip-flops. Hold buffers
 on the 8 x 138 = 1,104 SRAM inputs, the clock tree and repair add 10% to
 20%, so the estimate is 60,000 to 65,000 placed cells against the
-specification's estimate of about 50,000. The first synthesis gives the
-count on which N_LANES and the planned size are settled, and the runs table
-records it.
+specification's estimate of about 50,000.
+
+The first synthesis of the whole RTL (run s1 in the runs table) gave 75,019
+cells, of which 18,200 are flip-flops. A hierarchical synthesis of the same
+units, made only to share the count out, gave the figures below. The
+planned size is corrected to them.
+
+==================================================================  =======
+Unit                                                                Cells
+==================================================================  =======
+DMRS input, Gold sequence and LS unit                                 8,747
+RB buffer                                                             3,677
+Covariance unit                                                      10,586
+Tracker with its job register                                        15,735
+Solve engine                                                         32,539
+Weight buffer and equalizer port                                      2,575
+SRAM wrappers (eight, with their input and read registers)            6,419
+==================================================================  =======
+
+The count is higher than planned for three reasons. Every flop of the kit
+that has a scan twin has only an inverted output, so synthesis places an
+inverter behind each of the 18,200 flops to keep every register's polarity
+for the equivalence proof. The solve engine holds three contexts of record
+fields (about 1,640 flops) that the plan did not count. The SRAM wrappers
+register the inputs and the read data of every macro. N_LANES stays at 2,
+because one lane cannot meet 48 cycles per RB and three lanes move the size
+further from the specification's estimate. The sign-off size limit is 1.5
+times the planned 100,000 cells.
