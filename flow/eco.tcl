@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on extracted parasitics of the routed design
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+load_stage $results/route_detail.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/route_detail.spef
+}
+report_stage eco_before_repair
+
+# -----------------------------------------------------------------------------
+# Repair where routed timing misses
+# -----------------------------------------------------------------------------
+# Repair runs where routed timing misses, hold lies under its margin, or a
+# slew or capacitance limit is broken, and the router then mends the nets
+# that changed.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+set slew_faults [sta::max_slew_violation_count]
+set cap_faults  [sta::max_capacitance_violation_count]
+puts "eco: routed setup [sta::format_time $setup_slack 1] ps, hold [sta::format_time $hold_slack 1] ps, $slew_faults slew and $cap_faults capacitance faults"
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin * 1e-12 || $slew_faults > 0 || $cap_faults > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer    $signal_layer_max \
+    -output_drc           $reports/eco_drc.rpt \
+    -droute_end_iter      $route_iterations
+
+  # The database is saved before extraction, which drops the router's patches.
+  save_stage eco
+  annotate_routed eco
+  puts "eco: repaired setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance faults"
+} else {
+  save_stage eco
+  file copy -force $results/route_detail.spef $results/eco.spef
+}
+
+report_stage eco

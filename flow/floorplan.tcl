@@ -1,0 +1,203 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl
+# Core outline, SRAM row, pins, taps and power grid
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_physical
+read_timing
+read_verilog $::env(NETLIST)
+link_design lielupe_ce
+read_sdc $::env(SDC_FILE)
+set_parasitics
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+proc dbu {microns} { return [ord::microns_to_dbu $microns] }
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# -----------------------------------------------------------------------------
+# Core size from the synthesized area
+# -----------------------------------------------------------------------------
+# Plain flops are counted at the area of the scan flop that replaces them.
+set library      [ord::get_db]
+set cell_area    0.0
+set macro_area   0.0
+set flop_count   0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp "^${scan_flop_from}(x\[0-9\]_ASAP7_75t_.*)\$" [$master getName] -> variant]} {
+    set master [$library findMaster $scan_flop_to$variant]
+    incr flop_count
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area  [expr {$cell_area + $area}]
+  }
+}
+
+set site        [[lindex [$library getLibs] 0] findSite asap7sc7p5t]
+set site_width  [um [$site getWidth]]
+set row_height  [um [$site getHeight]]
+set sram        [$library findMaster $sram_master]
+set sram_width  [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+
+# Width follows the SRAM row, and the height takes the area at the target utilization
+set sram_count  [llength $sram_row]
+set row_width   [expr {$sram_count * $sram_width + $sram_count / 2 * $sram_channel}]
+set core_width  [expr {ceil(($row_width + 2 * $sram_end_column) / $site_width) * $site_width}]
+set core_height [expr {($cell_area + $macro_area) / $floorplan_utilization / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set end_column  [expr {($core_width - $row_width) / 2}]
+
+puts [format "floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $flop_count $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, end columns %.2f um" $core_width $core_height $end_column]
+
+set margin $floorplan_margin
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+initialize_floorplan \
+  -die_area  [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site      asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# SRAM row along the south edge
+# -----------------------------------------------------------------------------
+# Pairs face a shared channel, and pairs abut back to back.
+set x [expr {round(($core_x0 + $end_column) / $site_width) * $site_width}]
+set index 0
+foreach entry $sram_row {
+  lassign $entry name orientation
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} {
+    error "floorplan: no SRAM instance $name"
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $sram_width}]
+  if {$index % 2 == 0} {
+    set x [expr {$x + $sram_channel}]
+  }
+  incr index
+}
+
+set band_y1 [expr {$core_y0 + $sram_height}]
+
+# -----------------------------------------------------------------------------
+# Channel blockages
+# -----------------------------------------------------------------------------
+# Channels keep room for the SRAM interface registers and their hold buffers,
+# so global placement fills them only part way. The legalizer takes a partial
+# blockage for a hard one, so global placement removes them when it is done.
+set macros [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]
+}]]
+foreach {west east} $macros {
+  set channel_x0 [lindex $west 1]
+  set channel_x1 [lindex $east 0]
+  set blockage [odb::dbBlockage_create $block [dbu $channel_x0] [dbu $core_y0] [dbu $channel_x1] [dbu $band_y1]]
+  $blockage setMaxDensity $channel_density
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -halo_width_x   $sram_halo_x \
+  -halo_width_y   $sram_halo_y
+
+# -----------------------------------------------------------------------------
+# Pass-through pins inside the macro band
+# -----------------------------------------------------------------------------
+# pt_in and pt_out share heights and bit order, on M6 tracks clear of the M6 straps.
+set m6         [$tech findLayer $pin_layer_pass]
+set tracks     [lmap y [[$block findTrackGrid $m6] getGridY] { um $y }]
+set tracks     [lmap y $tracks { expr {$y > $core_y0 + 1.0 ? $y : [continue]} }]
+set pass_bits  [llength [get_ports pt_in*]]
+set die_x1     [expr {$core_x1 + $margin}]
+set strap_pair [expr {2 * $m6_width + $m6_spacing}]
+
+proc clear_of_straps {y} {
+  global core_y0 m6_pitch strap_pair
+  set phase [expr {fmod($y - $core_y0 - 1.5 + $m6_pitch, $m6_pitch)}]
+  return [expr {$phase > $strap_pair + 0.2 && $phase < $m6_pitch - 0.2}]
+}
+
+set track 0
+for {set bit 0} {$bit < $pass_bits} {incr bit} {
+  while {![clear_of_straps [lindex $tracks $track]]} {
+    incr track
+  }
+  set y [lindex $tracks $track]
+  if {$y > $band_y1 - 1.0} {
+    error "floorplan: pass-through bit $bit at $y um lies above the macro band"
+  }
+  place_pin -pin_name pt_in\[$bit\]  -layer $pin_layer_pass -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name pt_out\[$bit\] -layer $pin_layer_pass -location [list $die_x1 $y] -force_to_die_boundary
+  incr track $pass_pin_tracks
+}
+
+# -----------------------------------------------------------------------------
+# Other pins by edge
+# -----------------------------------------------------------------------------
+set die_y1 [expr {$core_y1 + $margin}]
+set core_clk_x [expr {$die_x1 / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_north -location [list $core_clk_x $die_y1] -force_to_die_boundary
+
+set west_ports  [get_ports {dmrs_*}]
+set east_ports  [get_ports {eq_*}]
+set north_ports [get_ports {s_axi_* cfg_clk core_rst_n cfg_rst_n scan_*}]
+set logic_band  [expr {$band_y1 + 2.0}]-[expr {$die_y1 - 2.0}]
+set_io_pin_constraint -pin_names $west_ports  -region left:$logic_band
+set_io_pin_constraint -pin_names $east_ports  -region right:$logic_band
+set_io_pin_constraint -pin_names $north_ports -region top:*
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -corner_avoidance 4.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose
+# M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Stacked vias through M6 and M7 keep the deck's V6 spacing only at this cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# M5 straps over each SRAM reach its M4 supply pins.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_sram_pitch -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+save_stage floorplan
+report_stage floorplan

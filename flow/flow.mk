@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Layout stages from the synthesized netlist to the final GDS
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+LAYOUT_DIR     := $(BUILD_ROOT)/layout
+FINAL_DIR      := $(BUILD_ROOT)/final
+LAYOUT_THREADS ?= 8
+PLACE_DENSITY  ?= 0.60
+PYTHON_EXE     ?= python3
+
+LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
+             RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+             REPORTS_DIR=$(abspath $(LAYOUT_DIR))/reports \
+             FINAL_DIR=$(abspath $(FINAL_DIR)) \
+             THREADS=$(LAYOUT_THREADS) \
+             NETLIST=$(abspath $(SYNTH_NETLIST)) \
+             SDC_FILE=$(abspath constraints/func.sdc) \
+             SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
+             PLACE_DENSITY=$(PLACE_DENSITY) \
+             PYTHON_EXE=$(PYTHON_EXE)
+
+# -----------------------------------------------------------------------------
+# One stage: its script reads the previous stage's database and saves its own
+# -----------------------------------------------------------------------------
+# A stage's stamp is named by the hash of its script, the common files and the
+# stamp of the stage before, so a change anywhere upstream redoes it.
+define layout_stage
+$(1)_HASH := $$(call content_hash,flow/$(1).tcl $(LAYOUT_COMMON),$$(notdir $(2)) $(PNR_VERSION) $(LAYOUT_THREADS) $(PLACE_DENSITY))
+$(1)_DONE := $(LAYOUT_DIR)/$(1).done.$$($(1)_HASH)
+
+$$($(1)_DONE): | $(2)
+	@test -n "$(PNR)" || { echo "layout: PNR, the place-and-route command that runs one Tcl script and exits, is not set"; exit 1; }
+	rm -f $(LAYOUT_DIR)/$(1).done.*
+	mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs $(FINAL_DIR)
+	@start=$$$$SECONDS; \
+	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }; \
+	grep -h '^stage \|^floorplan:\|^scan_\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
+	echo "layout: $(1) took $$$$((SECONDS - start)) s"
+	touch $$@
+
+.PHONY: $(1)
+$(1): $$($(1)_DONE)
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_DONE)))
+$(eval $(call layout_stage,scan_swap,$(floorplan_DONE)))
+$(eval $(call layout_stage,place_global,$(scan_swap_DONE)))
+$(eval $(call layout_stage,scan_stitch,$(place_global_DONE)))
+$(eval $(call layout_stage,place_detail,$(scan_stitch_DONE)))
+$(eval $(call layout_stage,cts,$(place_detail_DONE)))
+$(eval $(call layout_stage,route_global,$(cts_DONE)))
+$(eval $(call layout_stage,route_detail,$(route_global_DONE)))
+$(eval $(call layout_stage,eco,$(route_detail_DONE)))
+$(eval $(call layout_stage,vt_recovery,$(eco_DONE)))
+$(eval $(call layout_stage,final,$(vt_recovery_DONE)))
+
+# -----------------------------------------------------------------------------
+# Hand-over to the rest of the build
+# -----------------------------------------------------------------------------
+PLACED_DONE    := $(place_detail_DONE)
+PLACED_DEF     := $(LAYOUT_DIR)/place_detail.def
+PLACED_NETLIST := $(LAYOUT_DIR)/place_detail.v
+FINAL_DONE     := $(final_DONE)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check, with its own failing case
+# -----------------------------------------------------------------------------
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+FLOORPLAN_BAD   := tests/cases/floorplan_bad.def
+
+.PHONY: floorplan-check
+floorplan-check: $(PLACED_DONE)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF) \
+	  openroad -exit -no_init $(FLOORPLAN_CHECK)
+	@if PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_BAD) PLACED_DEF=$(FLOORPLAN_BAD) \
+	  openroad -exit -no_init $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/floorplan_bad.log 2>&1; then \
+	  echo "floorplan-check: the bad case $(FLOORPLAN_BAD) passed"; exit 1; fi
+	@for rule in utilization aspect orientation flush channel pin_side pass_heights chains; do \
+	  grep -q "^FAIL $$rule" $(LAYOUT_DIR)/logs/floorplan_bad.log \
+	    || { echo "floorplan-check: the bad case did not fail $$rule"; exit 1; }; done
+	@echo "floorplan-check: the bad case failed as it must"
+
+# -----------------------------------------------------------------------------
+# Layout picture of the placed design, as the README shows it
+# -----------------------------------------------------------------------------
+LAYOUT_PICTURE := doc/layout.png
+
+.PHONY: layout-picture
+layout-picture: $(PLACED_DONE)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_picture.py $(PLACED_DEF) $(LAYOUT_PICTURE) 600
+
+# -----------------------------------------------------------------------------
+# Clock report at every corner, on the final layout
+# -----------------------------------------------------------------------------
+CLOCK_CORNERS := slow typical fast
+
+.PHONY: clock-report
+clock-report: $(FINAL_DONE)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_DATABASE=$(abspath $(LAYOUT_DIR))/final.odb \
+	    CLOCK_SPEF=$(abspath $(LAYOUT_DIR))/vt_recovery.spef \
+	    $(PNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_report:' $(LAYOUT_DIR)/logs/clock_report_$$corner.log || { echo "clock-report: $$corner printed no result"; status=1; }; \
+	done; exit $$status

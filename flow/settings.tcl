@@ -1,0 +1,133 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings by stage of the flow
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set floorplan_utilization 0.53
+set floorplan_margin      2.16
+set sram_master           fakeram_256x128
+set sram_channel          9.0
+set sram_end_column       15.0
+
+# Macro order from west to east; MY turns the pin edge to the east
+set sram_row {
+  {u_track_sram\[0\].u_sram.u_macro  MY}
+  {u_track_sram\[1\].u_sram.u_macro  R0}
+  {u_track_sram\[2\].u_sram.u_macro  MY}
+  {u_weight_sram\[0\].u_sram.u_macro R0}
+  {u_weight_sram\[1\].u_sram.u_macro MY}
+  {u_weight_sram\[2\].u_sram.u_macro R0}
+  {u_weight_sram\[3\].u_sram.u_macro MY}
+  {u_weight_sram\[4\].u_sram.u_macro R0}
+}
+
+# Rows stop this far from a macro
+set sram_halo_x           0.216
+set sram_halo_y           0.54
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+# Global placement fills a channel up to this density
+set channel_density       60
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pin_layer_side        M4
+set pin_layer_north       M5
+set pin_layer_pass        M6
+
+# Pass-through pins sit seven M6 tracks apart inside the macro band
+set pass_pin_tracks       7
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set rail_width            0.018
+set rail_pitch            0.54
+set m5_width              0.12
+set m5_spacing            0.072
+set m5_pitch              5.4
+set m5_sram_pitch         2.16
+set m6_width              0.288
+set m6_spacing            0.096
+set m6_pitch              10.8
+set mesh_width            1.6
+set mesh_spacing          1.6
+set mesh_pitch            21.6
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DFFASRHQN* *_SRAM}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains           16
+set scan_core_chains      15
+set scan_flop_from        DFFHQN
+set scan_flop_to          SDFH
+set scan_balance_pct      10
+set scan_leaf_fanout      32
+set scan_branch_fanout    16
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+set clock_root_buffer     BUFx12f_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size    24
+set clock_cluster_diameter 40
+set sram_clock_buffer     BUFx6f_ASAP7_75t_L
+set latency_buffer        BUFx4_ASAP7_75t_R
+set latency_tolerance     10
+set latency_stages_max    24
+set hold_margin           10
+
+# Repair leaves this much of each slew and capacitance limit, in percent,
+# for the step from estimated to extracted wires.
+set repair_slew_margin    20
+set repair_cap_margin     20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set signal_layer_min      M2
+set signal_layer_max      M7
+set clock_layer_min       M4
+set clock_layer_max       M7
+set route_adjustment_m2   0.5
+set route_adjustment_m3   0.3
+set route_upper_from      M4
+set route_adjustment_upper 0.15
+set route_iterations      64
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Routed hold under this margin is repaired, because sign-off's worst hold
+# came out 8 ps below the flow's on the first routed layouts.
+set eco_hold_margin       10
+
+# -----------------------------------------------------------------------------
+# Vt recovery
+# -----------------------------------------------------------------------------
+set vt_slvt_max           0.28
+set vt_rvt_min            0.30
+set vt_batch              2000
+set vt_batch_min          16
+set vt_slack_floor        20
+set vt_setup_margin       15
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+set fill_cells {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

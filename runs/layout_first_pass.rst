@@ -1,0 +1,190 @@
+====================================
+Layout runs L1 to L4: first routing
+====================================
+
+1. Runs
+=======
+
+Four runs took the synthesized netlist through every layout stage to the
+final DEF and GDS with ``make final``, each with 4 or 8 threads pinned. L1
+started from a netlist of 75,027 cells and 18,200 registers, L2 to L4 from
+the next synthesis of 75,019 cells and 18,200 registers. Each run redid every
+stage, because each changed a flow setting. L2 was run twice from the same
+netlist and gave the same figures at every stage.
+
+The stage times of L4, on a busy machine with 4 threads, are given in the
+table below. The whole run took 8 minutes 12 seconds.
+
+============  ======  ============  ======
+Stage         Time    Stage         Time
+============  ======  ============  ======
+floorplan     5 s     route_global  36 s
+scan_swap     1 s     route_detail  58 s
+place_global  29 s    eco           39 s
+scan_stitch   3 s     vt_recovery   40 s
+place_detail  26 s    final         153 s
+cts           60 s
+============  ======  ============  ======
+
+2. Results of L4
+================
+
+The floorplan took the core from the synthesized area at 53% utilization:
+12,979 um² of cells (plain flops counted as SDFHx1) and 11,236 um² of SRAMs
+in a core of 199.8 x 228.69 um, aspect ratio 1.14. The floorplan check passed
+all 24 rules on the placed design, with fifteen core_clk chains of 1,204 to
+1,207 flops and one cfg_clk chain of 128. The placed design holds 80,775
+standard cells, 6,974 taps and the 8 SRAMs, and the final one 91,715
+standard cells. Its picture is doc/layout.png, drawn by
+scripts/layout_picture.py from the placed DEF.
+
+Slack at each stage is given in the table below, in ps, as the flow's own
+timer reports it at SS (setup) and FF (hold) in functional mode. Up to the
+clock tree it uses placement estimates, at global routing the routes'
+estimates, and from detailed routing the extracted parasitics. Hold before
+the clock tree counts ideal clocks.
+
+============  =========  ====  ========  =========  ===================
+Stage         Setup WNS  TNS   Hold WNS  Instances  Note
+============  =========  ====  ========  =========  ===================
+floorplan     55.2       0     -20.6     81,993     unplaced
+place_global  -65.6      -751  -9.2      87,494
+place_detail  13.4       0     -4.4      87,757
+cts           20.3       0     10.0      94,095
+route_global  14.0       0     10.1      96,744     no overflow
+route_detail  16.5       0     8.6       96,744     no violations
+eco           16.5       0     12.5      98,697     hold repair
+vt_recovery   16.5       0     10.6      98,697
+============  =========  ====  ========  =========  ===================
+
+Global routing ended with 69 gcell edges over their adjusted capacity by 74
+tracks, all with free tracks left, so no edge overflowed. The router ended
+with no violations and 981,794 vias. Hold repair added 9,296 buffers in
+all: after the clock tree, at global routing, and 1,953 in the ECO stage.
+
+The clock report on the final layout gave the figures in the table below, in
+ps. Every port register lay within 30 ps of its clock's mean arrival, and
+cfg_clk arrives 23 ps after core_clk at SS.
+
+========  ========  =======================  ====  ===================
+Corner    Clock     Insertion min/mean/max   Skew  Worst port register
+========  ========  =======================  ====  ===================
+slow      core_clk  259.7 / 279.6 / 302.1    42.4  +14.6
+slow      cfg_clk   301.8 / 302.8 / 303.4    1.6   \-
+typical   core_clk  188.2 / 204.2 / 220.1    31.9  +14.0
+typical   cfg_clk   211.0 / 212.0 / 212.6    1.6   \-
+fast      core_clk  146.6 / 162.2 / 177.3    30.7  +13.8
+fast      cfg_clk   159.1 / 160.1 / 160.9    1.8   \-
+========  ========  =======================  ====  ===================
+
+The cfg_clk port registers lay within 1.1 ps of their mean at every corner.
+
+Vt recovery found the mix already met and swapped cells by slack while setup
+kept 15 ps. The counts and the TT leakage of the standard cells before and
+after are given in the table below. The SRAMs add 1.03 mW of leakage in
+their typical view, and the leakage comes from the flow's power report,
+without switching activity.
+
+========  ======  ==============  ==============  =============  ==========
+Step      Cells   RVT             LVT             SLVT           Leakage TT
+========  ======  ==============  ==============  =============  ==========
+before    98,689  77,955 (79.0%)  14,585 (14.8%)  6,149 (6.2%)   79.0 uW
+after     98,689  78,267 (79.3%)  15,429 (15.6%)  4,993 (5.1%)   68.7 uW
+========  ======  ==============  ==============  =============  ==========
+
+3. Causes and fixes
+===================
+
+The SRAM clock pins were first joined to the leaf net of the nearest read
+data register once the tree stood (L1). Sign-off's clock check failed at TT
+with a clock-pin slew of 98.7 ps against the 60 ps limit, on 107 register
+clock pins of the leaves that also carried an SRAM. In L2 each SRAM had a
+buffer of its own at the leaf buffer's place, and its port registers stood
+up to 36.1 ps from the mean at TT. Since L3 each SRAM has a BUFx6f at its
+clock pin, driven from the branch above that leaf:
+
+.. code-block:: text
+
+   sign-off L1   fail slew/func/TT: 98.682 ps (at most 60), u_track_sram[0].u_sram.wdata_q[61]$_DFFE_PP_/CLK; 107 of 18200 pins over
+   clock L2      typical core_clk port registers 1298, worst +36.1 ps (u_weight_sram[3].u_sram.wdata_q[41]$_DFFE_PP_/CLK), 19 beyond 30 ps
+   clock L3      typical core_clk port registers 1298, worst +18.4 ps (u_weight_sram[3].u_sram.wdata_q[49]$_DFFE_PP_/CLK), 0 beyond 30 ps
+   sign-off L3   PASS  clocks       16 of 16 items passed, 2517 s
+
+The cfg_clk tree of 128 registers came out 204 ps shorter than core_clk's
+(72 against 277 ps mean arrival at SS in L1), although paths between the
+clocks are timed as synchronous paths. Since L2 the clock tree stage adds
+BUFx4 delay buffers at the cfg_clk root until the mean arrivals meet, seven
+in L2 to L4.
+
+Sign-off on L3 found 12 pins of one scan_en branch at 358.6 ps of slew
+against the 320 ps limit at SS, and one hold miss of 1.2 ps at FF from
+scan_in[13] to the scan input of its first flop, where the flow's own timer
+read 16.7 ps of setup and 6.9 ps of hold and no slew fault. Since L4 repair
+keeps 20% of each slew and capacitance limit in hand, and the ECO stage
+repairs hold to 10 ps wherever routed hold lies below that.
+
+The partial blockages that keep the SRAM channels for their registers and
+hold buffers stopped the legalizer, which takes them for hard blockages
+under the channel taps. A DEF blockage cannot be soft and partial at once.
+Global placement now removes them once it is done, and the check holds the
+floorplan's DEF to them.
+
+The table below compares the four runs. Figures marked q were read by a
+query on the final database at TT, not by sign-off.
+
+================================  ======  ======  ======  ======
+Figure                            L1      L2      L3      L4
+================================  ======  ======  ======  ======
+setup WNS, routed (ps)            16.9    14.5    16.7    16.5
+hold WNS, routed (ps)             8.8     7.7     6.9     10.6
+cfg_clk less core_clk, SS (ps)    -204    +28     +28     +23
+worst port register, TT (ps)      +16.5   +36.1   +18.4   +14.0
+core_clk skew, SS (ps)            73.2    74.0    53.7    42.4
+core_clk skew, TT (ps)            55.5    53.9    39.9    31.9
+worst clock-pin slew, TT (ps)     98.7    61.6 q  33.2 q  33.3 q
+hold buffers                      8,658   7,813   7,191   9,296
+================================  ======  ======  ======  ======
+
+4. Sign-off
+===========
+
+Sign-off ran on L1 with --only placement, macros, grid, electrical, slack
+and clocks, in 43 minutes with 4 jobs, and on L3 with routing, antenna, drc,
+lvs, clocks, slack, electrical, placement, grid and macros. The lines below
+are from those runs.
+
+.. code-block:: text
+
+   L1  PASS  placement    4 of 4 items passed, 92 s
+   L1  PASS  grid         7 of 7 items passed, 163 s
+   L1  PASS  macros       7 of 7 items passed, 549 s
+   L1  PASS  electrical   13 of 13 items passed, 936 s
+   L1  PASS  slack        36 of 36 items passed, 938 s
+   L1  FAIL  clocks       14 of 16 items passed, 2572 s
+   L1  figures: die_area_um2=47562 core_area_um2=45692 cell_area_um2=14432 period_ns=1.017 setup_slack_ns=0.017069 hold_slack_ns=0.008932
+   L3  N/A   antenna      the kit has no antenna rules
+   L3  PASS  placement    4 of 4 items passed, 106 s
+   L3  PASS  grid         7 of 7 items passed, 195 s
+   L3  PASS  lvs          7 of 7 items passed, 460 s
+   L3  PASS  macros       7 of 7 items passed, 659 s
+   L3  FAIL  electrical   11 of 13 items passed, 1102 s
+   L3  FAIL  slack        34 of 36 items passed, 1104 s
+   L3  PASS  routing      6 of 6 items passed, 2366 s
+   L3  PASS  clocks       16 of 16 items passed, 2517 s
+
+The early run on the placed DEF of L1 passed lock, placement, constrained and
+sdc.
+
+5. Not done or unchecked
+========================
+
+Sign-off had not judged L4 when this record was written, nor DRC on any
+layout. Power and IR need the testbench's workload, which does not run yet,
+so sign-off's power, IR and whole run were not started. The ECO stage's
+setup repair has not met a routed setup miss, so that branch is untried.
+Hold in shift mode is not repaired on its own: the scan inputs keep their
+hold checks in functional mode, where repair pads them, and sign-off found
+shift hold met on L1 and missed by the same 1.2 ps as functional mode on
+L3. The leakage figures have no activity and rest on the SRAM's typical
+view, so they are estimates. The netlist comes from RTL that was still
+changing, so these figures hold for that netlist only.
