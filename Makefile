@@ -34,7 +34,7 @@ synth: $(SYNTH_DONE)
 # -----------------------------------------------------------------------------
 SIGNOFF_JOBS   := 8
 SIGNOFF_OUT    := build/signoff
-BENCH_CHECKS   := lock,design,bench,mutants
+BENCH_CHECKS   := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-bench
 signoff-bench:
