@@ -18,7 +18,8 @@ file mkdir $final
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
-# Plain fillers only: decaps after routing can break spacing to the wires.
+# Only plain fillers go in, because decaps added after routing can break
+# spacing to the wires.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -28,8 +29,8 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # The DEF is written before any later extraction, which would drop the router's patches.
 save_stage final
-write_def         $final/lielupe_ce.def
-write_verilog     $final/lielupe_ce.v
+write_def          $final/lielupe_ce.def
+write_verilog      $final/lielupe_ce.v
 write_abstract_lef $final/lielupe_ce.lef
 report_stage final
 

@@ -7,7 +7,6 @@ source [file dirname [info script]]/setup.tcl
 load_stage $results/scan_swap.odb
 
 set block [ord::get_db_block]
-proc dbu {microns} { return [ord::microns_to_dbu $microns] }
 
 # -----------------------------------------------------------------------------
 # Pass-through fences in the end columns

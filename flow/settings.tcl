@@ -55,6 +55,9 @@ set m5_sram_pitch         2.16
 set m6_width              0.288
 set m6_spacing            0.096
 set m6_pitch              10.8
+set m7_width              0.544
+set m7_spacing            0.544
+set m7_pitch              21.6
 set mesh_width            1.6
 set mesh_spacing          1.6
 set mesh_pitch            21.6

@@ -22,7 +22,7 @@ set library [ord::get_db]
 # -----------------------------------------------------------------------------
 # Vt counts and leakage
 # -----------------------------------------------------------------------------
-# Every standard cell counts, taps too; the SRAMs do not.
+# Every standard cell counts, taps too, and the SRAMs do not.
 proc flavor_counts {} {
   global block
   set counts [dict create R 0 L 0 SL 0]

@@ -20,7 +20,7 @@ set channel_max        10.0
 set end_column_min     14.0
 set allowed_orients    {R0 MX MY}
 set top_signal_layer   M7
-set grid_layers        {M1 M2 M5 M6 M8 M9}
+set grid_layers        {M1 M2 M5 M6 M7 M8 M9}
 set core_chains        15
 set chain_count        16
 
@@ -153,7 +153,7 @@ result [expr {[llength $bad_orient] == 0}] orientation "unrotated or mirrored on
 result [expr {[llength $not_flush] == 0}] flush "south edges on the core edge [join $not_flush { }]"
 result [expr {[llength $not_fixed] == 0}] macro_fixed "[join $not_fixed { }]"
 
-# Pin edge of each macro: the LEF puts the pins on the west edge, so MY faces east.
+# The LEF puts the pins on the west edge, so MY turns them to the east.
 proc pin_side {inst} {
   return [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
 }
@@ -392,7 +392,7 @@ proc is_inverter {inst} {
 }
 
 # Next scan input or scan_out port behind a net, through buffers and
-# inverters; a load reached through an odd number of inverters is marked.
+# inverters. A load reached through an odd number of inverters is marked.
 proc chain_loads {net {parity 0}} {
   set loads {}
   foreach bterm [$net getBTerms] {
