@@ -459,8 +459,10 @@ columns are the only placement sites in the macro band, so any repeater on
 the bus is placed there.
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
-straps (M5 over the SRAMs to reach their M4 supply pins), and an M8 and M9
-mesh that carries nothing else. The block's supply pins are its M9 straps.
+straps (M5 over the SRAMs to reach their M4 supply pins), M7 straps every
+21.6 um that join M6 to the mesh, and an M8 and M9 mesh that carries nothing
+else. The M7 straps replace a via stack from M5 to M8, whose M6 landings were
+wider than M6 allows. The block's supply pins are its M9 straps.
 Static IR drop stays within 3% per rail (18.9 mV at 0.63 V) with each SRAM
 counted at 3.5 mW while accessed, so the eight SRAMs draw at most 28 mW, or
 44 mA.
