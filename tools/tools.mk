@@ -16,6 +16,8 @@ LAYPNR_VERSION  := laypnr 0.25.0 source=a6fef608b6be build=plain
 POPPY_VERSION   := poppy 2026-12-14 3b6340a265dc
 EQCHECK_VERSION := eqcheck 0.14.0 source=38f893b5e77d checker=44eafcd0906e
 
+PNR_VERSION     := $(LAYPNR_VERSION)
+
 TOOL_VERSIONS := $(GATESYN_VERSION) $(LAYPNR_VERSION) $(POPPY_VERSION) $(EQCHECK_VERSION)
 
 # Each tool must report exactly its pinned version
