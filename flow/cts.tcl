@@ -75,7 +75,7 @@ foreach inst $sram_clocks {
   [$inst findITerm clk] connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "clock_tree: [$inst getName] beside [$driver getName] on [$branch getName]"
+  puts "clock_tree: [$inst getName] on [$branch getName], beside the leaf of [$driver getName]"
 }
 
 # -----------------------------------------------------------------------------
@@ -122,7 +122,7 @@ while {$gap > $latency_tolerance && $stage < $latency_stages_max} {
   set previous $gap
   set gap [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
 
-  # A last buffer that overshoots by more than the gap it closed comes out again.
+  # A last buffer that leaves the arrivals further apart than before comes out again.
   if {-$gap > $previous} {
     odb::dbInst_destroy $buffer
     foreach iterm [$net getITerms] {

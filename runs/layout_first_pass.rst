@@ -168,8 +168,11 @@ hold buffers                      8,658   7,813   7,191   9,296   8,543
 Sign-off ran on L1 with --only placement, macros, grid, electrical, slack
 and clocks, in 43 minutes with 4 jobs. It ran on L3 with routing, antenna,
 drc, lvs, clocks, slack, electrical, placement, grid and macros in 59
-minutes, and on L5 with the same groups but antenna and drc, stopped after
-slack because L6 superseded it. The lines below are from those runs.
+minutes, on L5 with the same groups but antenna and drc, stopped after
+slack because L6 superseded it, and on L6 with the L5 groups and drc in 50
+minutes with 8 jobs. Each ran on a copy of the sign-off configuration whose
+files named that run's netlist, DEF and GDS, which is why the L6 verdict
+names try6. The lines below are from those runs.
 
 .. code-block:: text
 
@@ -197,23 +200,36 @@ slack because L6 superseded it. The lines below are from those runs.
    L5  PASS  lvs          7 of 7 items passed, 738 s
    L5  PASS  electrical   13 of 13 items passed, 1178 s
    L5  PASS  slack        36 of 36 items passed, 1181 s
+   L6  PASS  placement    4 of 4 items passed, 103 s
+   L6  PASS  grid         7 of 7 items passed, 186 s
+   L6  PASS  macros       7 of 7 items passed, 679 s
+   L6  PASS  lvs          7 of 7 items passed, 744 s
+   L6  PASS  electrical   13 of 13 items passed, 1230 s
+   L6  PASS  slack        36 of 36 items passed, 1234 s
+   L6  PASS  routing      6 of 6 items passed, 1793 s
+   L6  PASS  drc          3 of 3 items passed, 2036 s
+   L6  PASS  clocks       16 of 16 items passed, 3021 s
+   L6  figures: die_area_um2=47562 core_area_um2=45692 cell_area_um2=14354 wire_length_um=7.3287e+05 period_ns=1.017 setup_slack_ns=0.025556 hold_slack_ns=0.00812
+   L6  SIGNOFF PARTIAL try6 (not signed off): 9 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-The DRC of L3 ran the deck on 101 of the die's 504 windows and set 53,911
-markers of the rules that stock blocks break too aside. The early run on the
+The DRC of L3 and of L6 ran the deck on 101 of the die's 504 windows, and
+set 53,911 and 54,706 markers of the rules that stock blocks break too
+aside. L6 has no DRC marker in a rule beyond those. The early run on the
 placed DEF of L1 passed lock, placement, constrained and sdc.
 
 5. Not done or unchecked
 ========================
 
-Sign-off had not finished on L6 when this record was written. Power and IR
-need the testbench's workload, which does not run yet, so sign-off's power,
-IR and whole run were not started. The ECO stage's setup repair has not met
-a routed setup miss, so that branch is untried. Hold in shift mode is not
-repaired on its own. The scan inputs keep their hold checks in functional
-mode, where repair pads them, and sign-off found shift hold met on L1 and L5
-and missed by the same 1.2 ps as functional mode on L3. The leakage figures
-have no activity and rest on the SRAM's typical view, so they are
-estimates. The window DRC of L6 was cut from the die, so it also marks
-shapes that the cut split, and it was read only for the two rules above.
-The netlist comes from RTL that was still changing, so these figures hold
-for that netlist only.
+Sign-off's power, IR, antenna (N/A on this kit), sdc, constrained,
+exceptions, crossings and function groups were not run on L6, and no whole
+run was started. Power and IR need the testbench's workload, which does not
+run yet. DRC judged 101 of 504 windows only. The ECO stage's setup repair
+has not met a routed setup miss, so that branch is untried. Hold in shift
+mode is not repaired on its own. The scan inputs keep their hold checks in
+functional mode, where repair pads them, and sign-off found shift hold met
+on L1, L5 and L6 and missed by the same 1.2 ps as functional mode on L3. The
+leakage figures have no activity and rest on the SRAM's typical view, so
+they are estimates. The window DRC of L6 was cut from the die, so it also
+marks shapes that the cut split, and it was read only for the two rules
+above. The netlist comes from RTL that was still changing, so these figures
+hold for that netlist only.
