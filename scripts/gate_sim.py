@@ -55,7 +55,15 @@ def cell_models(folder):
 
     if delayed == 0:
         fail("gate_sim: no register output found in the cell models")
-    files.append(os.path.join(kit, "empty.v"))
+    # Fill, decap and tap cells come in every flavour in a final netlist
+    with open(os.path.join(kit, "empty.v")) as handle:
+        empty = handle.read()
+    for flavor in ("R", "L", "SL"):
+        copy = empty if flavor == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", empty)
+        path = os.path.join(folder, f"empty_{flavor}.v")
+        with open(path, "w") as handle:
+            handle.write(copy)
+        files.append(path)
     return files
 
 
