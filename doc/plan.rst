@@ -458,6 +458,11 @@ M5. The channels and the
 columns are the only placement sites in the macro band, so any repeater on
 the bus is placed there.
 
+The layout of the frozen RTL (sign-off run R1) has a die of 47,562 um² and a
+core of 45,692 um², 199.80 um wide and 228.69 um tall (aspect ratio 1.145).
+The core is taller than the 190 um first planned because synthesis gave more
+cells than the size estimate.
+
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps (M5 over the SRAMs to reach their M4 supply pins), M7 straps every
 21.6 um that join M6 to the mesh, and an M8 and M9 mesh that carries nothing

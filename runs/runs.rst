@@ -1,0 +1,49 @@
+..
+   runs.rst
+   Table of synthesis, layout and sign-off runs
+
+====================
+Lielupe-CE run table
+====================
+
+.. sectnum::
+
+Runs
+====
+
+Every run that decided something is listed below, failed ones too. Slack is
+in ps at SS in func mode for setup and at FF for hold. Up to detailed routing
+it is the flow's own timer, and for sign-off runs it is the sign-off
+command's. Overflow is the count of global-routing edges over capacity, DRC
+the router's violation count, and area the standard-cell area without taps
+and fill.
+
+=====  ============================  ============  =========  =====  ==========  ========  =====  ==========
+Run    RTL and flow                  Stage         Setup WNS  TNS    Hold WNS    Overflow  DRC    Cell area
+=====  ============================  ============  =========  =====  ==========  ========  =====  ==========
+s1     front end of a11f82e          synthesis     0          0      n/a         n/a       n/a    22,660 um²
+L1     synthesis of s1 RTL           GDS           16.9       0      8.8         0         0      14,432 um²
+L2     next synthesis                GDS           14.5       0      7.7         0         0      n/a
+L3     same netlist as L2            GDS           16.7       0      6.9         0         0      n/a
+L4     same netlist as L2            GDS           16.5       0      10.6        0         0      n/a
+L6     same netlist as L2            GDS           19.3       0      9.9         0         0      n/a
+R1     clean checkout of 4fa7d12     sign-off      25.6       0      8.1         0         0      14,354 um²
+=====  ============================  ============  =========  =====  ==========  ========  =====  ==========
+
+The synthesis area of s1 is the mapped area before scan swap and repair, and
+its slack is the synthesis layout estimate. L1 to L6 are recorded in
+*Layout runs L1 to L4: first routing* (L5 repeated L4 and is left out). The
+cell areas of L1 and R1 are the sign-off figures of their placement checks,
+and the slack of R1 is the sign-off command's worst over both modes. R1 is
+recorded in *Sign-off run R1*.
+
+Records
+=======
+
+The records below give the cause, the fix and the figures of the runs that
+decided something.
+
+- *Layout runs L1 to L4: first routing* (clock pins of the SRAMs, cfg_clk
+  balance, scan_en slew, the power grid's via stack and the first sign-off
+  lines).
+- *Sign-off run R1* (the first whole sign-off from a clean checkout).
