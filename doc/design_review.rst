@@ -152,23 +152,27 @@ The table below lists the findings of the first reading.
      - medium
      - The estimate is 54,500 cells before repair and 60,000 to 65,000
        placed, and every SRAM channel leaves room for hold buffers.
-     - Planned. Cell counts of the first synthesis and of placement,
-       recorded in the runs table.
+     - Run. The first synthesis (s1) gave 75,019 cells and placement of L6
+       80,762 standard cells, above the estimate; the plan's size section
+       was corrected to the synthesis count. R1 has 90,825 cells after
+       repair, and its hold was met at FF.
    * - DR-12
      - A 900 ps stage budget does not hold under the Vt mix. An RVT scan
        flop leaves about 805 ps and an LVT one about 840 ps, and SLVT flops
        would use most of the 28% SLVT allowance.
      - medium
      - Stages are budgeted at about 800 ps after an RVT or LVT flop.
-     - Planned. Placed timing at SS with the Vt counts recorded in the runs
-       table.
+     - Run. L6 placed with setup +21.7 ps at SS, and sign-off run R1 met
+       setup (+25.6 ps) with 5.0% SLVT and 78.2% RVT cells.
    * - DR-13
      - A core of 200 by 175 um is not at 53%. With scan flop areas the
        cells and macros need about 200 by 188 um.
      - low
      - The plan states about 200 by 190 um, counted with scan flops, and
        the first synthesis sets it.
-     - Planned. The utilization check of the floorplan in CI.
+     - Run. The floorplan check in CI (make check) passed at 53.0%. The
+       core came out 199.80 by 228.69 um, because synthesis gave more
+       cells than planned.
    * - DR-14
      - Sixteen chains, each in one clock domain and all balanced to 10%,
        cannot be built. The cfg_clk domain has about 350 flops against
@@ -176,8 +180,9 @@ The table below lists the findings of the first reading.
      - low
      - Fifteen core_clk chains balanced to within 10%, and one cfg_clk
        chain.
-     - Planned. The scan check in CI and the scan shift simulation through
-       every chain.
+     - Run. The scan check in CI passed with fifteen core_clk chains of
+       1,204 to 1,207 flops and one cfg_clk chain of 128, and the scan shift
+       simulation passed through all sixteen chains of R1's netlist.
 
 Second reading
 ==============
@@ -219,9 +224,9 @@ A second reading of the fixed plan found the five cases in the table below.
      - A third synchronizer stage. The ready outputs are cleared from the
        second stage, which is resolved, and the domain reset comes from the
        third, one cycle later.
-     - Partly run. test=resets_core passes at the ports. The clock-domain
-       crossing check of sign-off on the synchronizer structure is planned,
-       and no simulation can show the metastable case itself.
+     - Run. test=resets_core passes at the ports, and sign-off's crossing
+       check passed on R1's layout with the two-stage synchronizer entry.
+       No simulation can show the metastable case itself.
    * - DR-17
      - The latency budget left out the wait for the covariance unit. In a
        sustained stream an RB's last element can be accepted 19 cycles
