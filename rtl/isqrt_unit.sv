@@ -324,14 +324,26 @@ module isqrt_unit (
   // ---------------------------------------------------------------------------
   // Program checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(multiply_hit[0] && multiply_hit[1]))
         else $error("isqrt_unit: both threads use the multiplier in one cycle");
       assert (!(start && busy[start_thread] && !output_hit[start_thread]))
         else $error("isqrt_unit: start on a busy thread");
     end
   end
+`endif
 
   // ---------------------------------------------------------------------------
   // Output register

@@ -230,12 +230,24 @@ module ls_unit (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The throttle keeps the next RB from completing before this one is taken
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(result_load && result_valid && !result_taken))
         else $error("LS result overwritten before the covariance unit took it");
     end
   end
+`endif
 
 endmodule

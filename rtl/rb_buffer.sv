@@ -107,13 +107,25 @@ module rb_buffer #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (5'(write_pointer - read_pointer) <= 5'(ENTRIES))
         else $error("RB buffer overflow");
       assert (!(read && write_pointer == read_pointer))
         else $error("RB buffer read while empty");
     end
   end
+`endif
 
 endmodule

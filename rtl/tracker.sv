@@ -463,8 +463,19 @@ module tracker
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Checks start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pass_end && busy))
         else $error("covariance pass ended while the tracker was busy");
       assert (sums_final == (busy && step == STEP_BLEND + 4'd2))
@@ -475,5 +486,6 @@ module tracker
         else $error("job not taken before the next pass ended");
     end
   end
+`endif
 
 endmodule
