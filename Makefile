@@ -25,6 +25,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 .PHONY: synth
 synth: $(SYNTH_DONE)

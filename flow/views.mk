@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# views.mk
+# Hand-off views built from the final layout
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+VIEWS_DIR      ?= $(BUILD_ROOT)/views
+VIEWS_THREADS  ?= 4
+VIEWS_DATABASE := $(LAYOUT_DIR)/final.odb
+VIEWS_SPEF     := $(LAYOUT_DIR)/vt_recovery.spef
+VIEWS_GDS      := $(FINAL_DIR)/$(DESIGN).gds
+VIEWS_RUN_DIR   = $(abspath $(VIEWS_DIR))/run
+
+VIEWS_CORNERS  := slow typical fast
+VIEWS_MODES    := func shift
+
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
+            RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+            REPORTS_DIR=$(VIEWS_RUN_DIR) \
+            THREADS=$(VIEWS_THREADS) \
+            SDC_FILE=$(abspath constraints/func.sdc) \
+            SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
+            VIEW_DATABASE=$(abspath $(VIEWS_DATABASE)) \
+            VIEW_SPEF=$(abspath $(VIEWS_SPEF)) \
+            VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+# -----------------------------------------------------------------------------
+# Views stage
+# -----------------------------------------------------------------------------
+# Like a layout stage, the stamp is named by the hash of the scripts, the
+# common layout files and the final stage's stamp.
+VIEWS_INPUTS := flow/views.mk flow/views.tcl $(LAYOUT_COMMON)
+VIEWS_HASH   := $(call content_hash,$(VIEWS_INPUTS),$(notdir $(FINAL_DONE)) $(PNR_VERSION) $(VIEWS_THREADS))
+VIEWS_DONE   := $(VIEWS_DIR)/views.done.$(VIEWS_HASH)
+
+# One session of flow/views.tcl: its settings, then the name of its log
+view_session = $(VIEWS_ENV) $(1) $(PNR) flow/views.tcl > $(VIEWS_RUN_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_RUN_DIR)/$(2).log; echo "views: $(2) failed, see $(VIEWS_RUN_DIR)/$(2).log"; exit 1; }; grep -h '^views:' $(VIEWS_RUN_DIR)/$(2).log
+
+$(VIEWS_DONE): | $(FINAL_DONE)
+	@test -n "$(FINAL_DONE)" || { echo "views: flow/flow.mk sets no FINAL_DONE, so there is no final layout"; exit 1; }
+	@test -n "$(PNR)" || { echo "views: PNR, the place-and-route command that runs one Tcl script and exits, is not set"; exit 1; }
+	rm -f $(VIEWS_DIR)/views.done.*
+	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
+	@start=$$SECONDS; \
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds; \
+	$(call view_session,VIEW=abstract,abstract); \
+	$(call view_session,VIEW=netlist,netlist); \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call view_session,VIEW=liberty VIEW_MODE=func VIEW_CORNER=$$corner,liberty_func_$$corner); \
+	done; \
+	$(call view_session,VIEW=liberty VIEW_MODE=shift VIEW_CORNER=slow,liberty_shift_slow); \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call view_session,VIEW=spef VIEW_CORNER=$$corner,spef_$$corner); \
+	done; \
+	for mode in $(VIEWS_MODES); do \
+	  $(call view_session,VIEW=sdc VIEW_MODE=$$mode,sdc_$$mode); \
+	done; \
+	cd $(VIEWS_DIR) && sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN)*.lib $(DESIGN)*.v $(DESIGN)*.spef $(DESIGN)*.sdc > SHA256SUMS; \
+	echo "views: $(VIEWS_DIR) written in $$((SECONDS - start)) s"
+	touch $@
+
+.PHONY: views
+views: $(VIEWS_DONE)
