@@ -658,6 +658,51 @@ static void structured_symbol(scenario_t *sc, unsigned tx_mask, double amplitude
     }
 }
 
+static int16_t clamp_half(int32_t value)
+{
+    if (value > 32767) {
+        return 32767;
+    }
+    if (value < -32768) {
+        return -32768;
+    }
+    return (int16_t)value;
+}
+
+/* Antenna 1 carries gain times antenna 0 plus weaker noise of its own, so that
+ * the weight W(1,0) is the largest field of the record */
+static void scaled_copy_symbol(scenario_t *sc, unsigned shift, int gain, unsigned noise_shift)
+{
+    start_symbol(sc, random_c_init(sc));
+    for (unsigned n = 0; n < MODEL_RE_PER_RB * reg(sc, REG_NUM_RB); n++) {
+        uint32_t data[4];
+        uint32_t noise[4];
+        int32_t  real;
+        int32_t  imag;
+
+        generated_element(&sc->random_state, shift, data);
+        generated_element(&sc->random_state, noise_shift, noise);
+        real    = gain * (int16_t)(data[0] & 0xFFFFu) + (int16_t)(noise[1] & 0xFFFFu);
+        imag    = gain * (int16_t)(data[0] >> 16) + (int16_t)(noise[1] >> 16);
+        data[1] = ((uint32_t)(uint16_t)clamp_half(imag) << 16) | (uint16_t)clamp_half(real);
+        explicit_element(sc, data);
+    }
+}
+
+/* Random elements with antenna 1 a copy of antenna 0, so that the covariance
+ * is singular and its second pivot rounds to either side of zero */
+static void copied_antenna_symbol(scenario_t *sc, unsigned shift)
+{
+    start_symbol(sc, random_c_init(sc));
+    for (unsigned n = 0; n < MODEL_RE_PER_RB * reg(sc, REG_NUM_RB); n++) {
+        uint32_t data[4];
+
+        generated_element(&sc->random_state, shift, data);
+        data[1] = data[0];
+        explicit_element(sc, data);
+    }
+}
+
 /* ---------------------------------------------------------------------------
  * Scenarios
  * ------------------------------------------------------------------------- */
@@ -1134,6 +1179,24 @@ static void scenario_saturation(void)
     write_reg(&sc, REG_DIAG_LOAD, 0);
     generated_symbol(&sc, 0);
     generated_symbol(&sc, 0);
+    command(&sc, "i");
+    read_reg(&sc, REG_SATURATIONS);
+
+    /* RBs whose solve saturates in one source alone, in each of the three
+       contexts: a pivot that rounds below zero, then one weight field */
+    write_reg(&sc, REG_NUM_RB, 6);
+    write_reg(&sc, REG_CTRL, 3);
+    write_reg(&sc, REG_SHRINK, 0);
+    write_reg(&sc, REG_OUT_SCALE, 0);
+    for (unsigned shift = 0; shift < 3; shift++) {
+        copied_antenna_symbol(&sc, shift);
+        command(&sc, "i");
+        read_reg(&sc, REG_SATURATIONS);
+    }
+    write_reg(&sc, REG_DIAG_LOAD, 0x40);
+    write_reg(&sc, REG_SHRINK, 4);
+    write_reg(&sc, REG_OUT_SCALE, 2);
+    scaled_copy_symbol(&sc, 3, 3, 5);
     command(&sc, "i");
     read_counters(&sc);
     finish(&sc);
