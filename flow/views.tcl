@@ -324,12 +324,22 @@ if {$view eq "spef"} {
 # -----------------------------------------------------------------------------
 # Constraints of one mode
 # -----------------------------------------------------------------------------
+# write_sdc gives each driving cell the library of the first corner, which
+# no other corner loads, so the library is taken off and the cell is found
+# by name at every corner.
 if {$view eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc $mode_sdc
   set_propagated_clock [all_clocks]
   read_spef $parasitics
-  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc.body
+  write_sdc -no_timestamp $reports/${design}_$mode.sdc
+  set input [open $reports/${design}_$mode.sdc r]
+  set text [read $input]
+  close $input
+  regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+  set output [open $views_dir/${design}_$mode.sdc.body w]
+  puts -nonewline $output $text
+  close $output
   write_view $views_dir/${design}_$mode.sdc hash \
     "Constraints of mode $mode as read on the final database, port delays referred to the register nearest the mean clock arrival." \
     $views_dir/${design}_$mode.sdc.body
