@@ -327,6 +327,16 @@ case. The limit of 14 accepted but unread elements is what holds the first
 step at 19 cycles. Each further element accepted ahead of the pass would add
 4 cycles, and one element held outside the ring would give 258.
 
+An RB that arrives at an idle block has a shorter limit. When its last
+element is accepted after every earlier RB has given its eq_rec_valid
+strobe, the covariance unit is free and the solve program restarts its grid
+at the job's acceptance, so neither wait applies. Its latency is then at
+most 192 cycles, the lowest total of the budget. The front end offers its
+job 65 cycles after the last element, the program takes 118 cycles and the
+strobe follows 5 cycles later, so such an RB takes 188 cycles and 4 cycles
+remain. A grid that did not restart would add up to 47 cycles and stay
+hidden under the 256-cycle limit, which is why the tighter limit is given.
+
 A word write that meets equalizer reads of its SRAM waits at most 4 cycles,
 so the strobe of a record can come at most 16 cycles later than without
 contention, and that contention lies outside the limit.
@@ -334,16 +344,18 @@ contention, and that contention lies outside the limit.
 The testbench measures the worst RB of a sustained symbol, of a symbol with
 a one-cycle gap in dmrs_valid, of a symbol with a 16-cycle gap followed by
 sustained input, and of RBs arriving every 129 and every 145 cycles, with no
-equalizer traffic. rb_cycles is the number of cycles from the first to the
-last eq_rec_valid of a sustained 273-RB symbol, divided by 272 and rounded
-up. The table below gives both figures with the run that prints them, as
-measured on the current RTL.
+equalizer traffic. It holds every uncontended RB that arrives at an idle
+block to the 192-cycle limit in every run. rb_cycles is the number of cycles
+from the first to the last eq_rec_valid of a sustained 273-RB symbol, divided
+by 272 and rounded up. The table below gives the figures with the runs that
+print them, as measured on the current RTL.
 
 ==================  =============  ================  ========
 Figure              Run            Budget or limit   Measured
 ==================  =============  ================  ========
 rb_cycles           test=workload  48                48
 latency_cycles      test=latency   256               242
+idle_latency        every run      192               188
 ==================  =============  ================  ========
 
 The latency run includes the 16-cycle gap case and the worst pattern that a

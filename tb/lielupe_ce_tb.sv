@@ -9,20 +9,21 @@ module lielupe_ce_tb;
   // ---------------------------------------------------------------------------
   // Limits and sizes
   // ---------------------------------------------------------------------------
-  localparam int RB_LAST           = 272;
-  localparam int RB_COUNT          = 273;
-  localparam int LATENCY_LIMIT     = 256;
+  localparam int RB_LAST            = 272;
+  localparam int RB_COUNT           = 273;
+  localparam int LATENCY_LIMIT      = 256;
+  localparam int IDLE_LATENCY_LIMIT = 192;
 
   // Reads of a record's SRAM in every cycle delay its strobe by up to 16 cycles
-  localparam int CONTENDED_LIMIT   = 272;
-  localparam int RB_CYCLES_LIMIT   = 48;
-  localparam int READY_LOW_ENTRIES = 14;
-  localparam int STALL_LIMIT       = 300;
-  localparam int DRAIN_CYCLES      = 400;
-  localparam int IDLE_TIMEOUT      = 40000;
-  localparam int EXPECT_MAX        = 4096;
-  localparam int PRINT_LIMIT       = 40;
-  localparam int CORE_RESET_MIN    = 8;
+  localparam int CONTENDED_LIMIT    = 272;
+  localparam int RB_CYCLES_LIMIT    = 48;
+  localparam int READY_LOW_ENTRIES  = 14;
+  localparam int STALL_LIMIT        = 300;
+  localparam int DRAIN_CYCLES       = 400;
+  localparam int IDLE_TIMEOUT       = 40000;
+  localparam int EXPECT_MAX         = 4096;
+  localparam int PRINT_LIMIT        = 40;
+  localparam int CORE_RESET_MIN     = 8;
 
   // The bench sets every input just after a rising edge and samples every
   // output at the rising edge, so a value read in an edge process is the one
@@ -212,6 +213,7 @@ module lielupe_ce_tb;
   int           expect_rb     [EXPECT_MAX];
   int           expect_symbol [EXPECT_MAX];
   longint       expect_accept [EXPECT_MAX];
+  bit           expect_idle   [EXPECT_MAX];
   int           expect_count  = 0;
   int           pending [$];
   int           first_pending [RB_COUNT];
@@ -226,6 +228,9 @@ module lielupe_ce_tb;
   int     dmrs_ready_lows     = 0;
   int     axi_reads_checked   = 0;
   int     worst_latency       = 0;
+  int     worst_idle_latency  = 0;
+  int     best_idle_latency   = 1 << 30;
+  int     idle_records        = 0;
   int     worst_contended     = 0;
   int     figure_symbol       = -1;
   longint figure_first        = -1;
@@ -482,6 +487,7 @@ module lielupe_ce_tb;
           fail("bench error: accepted beat without a presented beat");
         end else begin
           if (dmrs_present.completes != '1) begin
+            expect_idle[dmrs_present.completes]   = accepted_in_flight() == 0;
             expect_accept[dmrs_present.completes] = core_cycle;
           end
           if (dmrs_present.sos) begin
@@ -626,6 +632,19 @@ module lielupe_ce_tb;
             end
             if (latency > LATENCY_LIMIT) begin
               fail($sformatf("RB %0d took %0d cycles, limit %0d", rb, latency, LATENCY_LIMIT));
+            end
+            if (expect_idle[index]) begin
+              idle_records++;
+              if (latency > worst_idle_latency) begin
+                worst_idle_latency = latency;
+              end
+              if (latency < best_idle_latency) begin
+                best_idle_latency = latency;
+              end
+              if (latency > IDLE_LATENCY_LIMIT) begin
+                fail($sformatf("RB %0d arrived at an idle block and took %0d cycles, limit %0d",
+                               rb, latency, IDLE_LATENCY_LIMIT));
+              end
             end
           end
           if (expect_symbol[index] == figure_symbol) begin
@@ -1404,6 +1423,7 @@ module lielupe_ce_tb;
             expect_rb[expect_count]     = rb;
             expect_symbol[expect_count] = symbol;
             expect_accept[expect_count] = -1;
+            expect_idle[expect_count]   = 1'b0;
             dmrs_queue[dmrs_queue.size()-1].completes = expect_count;
             pending.push_back(expect_count);
             if (first_pending[rb] < 0) begin
@@ -1485,6 +1505,10 @@ module lielupe_ce_tb;
              test_name, records_seen, words_compared, words_unchecked, axi_reads_checked);
     $display("BENCH NOTE %s: worst latency %0d cycles, %0d with equalizer reads", test_name,
              worst_latency, worst_contended);
+    if (idle_records > 0) begin
+      $display("BENCH NOTE %s: %0d RBs from an idle block, latency %0d to %0d cycles", test_name,
+               idle_records, best_idle_latency, worst_idle_latency);
+    end
     $display("BENCH NOTE %s: dmrs_ready low %0d cycles, eq_req_ready low %0d cycles", test_name,
              dmrs_ready_lows, eq_ready_drops);
     if (figure_symbol >= 0) begin
