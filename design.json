@@ -70,7 +70,9 @@
       "+test=inflight",
       "+test=resets_core",
       "+test=resets_cfg",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=resets_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets_cfg +power_up=alone +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/plan.rst",

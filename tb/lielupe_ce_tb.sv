@@ -193,8 +193,8 @@ module lielupe_ce_tb;
   // ---------------------------------------------------------------------------
   // The logic behind the ports is in reset at edge k when the raw reset was
   // sampled low at edge k - 3, from E + 3 to R + 2.
-  logic [7:0] core_reset_history = '0;
-  logic [7:0] cfg_reset_history  = '0;
+  logic [7:0] core_reset_history = '1;
+  logic [7:0] cfg_reset_history  = '1;
   bit         core_in_reset;
   bit         core_was_in_reset;
   bit         cfg_in_reset;
@@ -1257,6 +1257,7 @@ module lielupe_ce_tb;
     logic [63:0]  token;
     string        line;
     string        path;
+    string        power_up;
     logic [31:0]  address;
     logic [31:0]  data;
     logic [31:0]  data_new;
@@ -1297,14 +1298,32 @@ module lielupe_ce_tb;
       $finish;
     end
 
-    // Power-up reset of both domains
-    // Power-up reset of both domains at their minimum lengths
-    core_rst_n = 1'b0;
-    cfg_rst_n  = 1'b0;
-    cycles(CORE_RESET_MIN);
-    core_rst_n = 1'b1;
-    cfg_rst_n  = 1'b1;
-    cycles(12);
+    // Power-up reset at the minimum lengths, both domains together by default
+    if (!$value$plusargs("power_up=%s", power_up)) begin
+      power_up = "together";
+    end
+    if (power_up == "together") begin
+      core_rst_n = 1'b0;
+      cfg_rst_n  = 1'b0;
+      cycles(CORE_RESET_MIN);
+      core_rst_n = 1'b1;
+      cfg_rst_n  = 1'b1;
+      cycles(12);
+    end else if (power_up == "alone") begin
+      // Each reset alone, so the other domain runs from its start state meanwhile
+      core_rst_n = 1'b1;
+      cfg_rst_n  = 1'b0;
+      cycles(CORE_RESET_MIN);
+      cfg_rst_n  = 1'b1;
+      cycles(12);
+      core_rst_n = 1'b0;
+      cycles(CORE_RESET_MIN);
+      core_rst_n = 1'b1;
+      cycles(12);
+    end else begin
+      $display("BENCH FAIL unknown power_up %s", power_up);
+      $finish;
+    end
 
     done = 1'b0;
     while (!done) begin
