@@ -400,7 +400,7 @@ of hold.
 Floorplan
 =========
 
-The core is about 200 um wide and 190 um tall. The eight SRAMs form one row
+The core is 199.80 um wide and 228.69 um tall. The eight SRAMs form one row
 along the south edge, flush with the core edge, in unrotated or mirrored
 orientation only. They stand in four pairs whose pin edges face a shared
 channel that holds their interface registers, and the pairs abut back to
@@ -430,16 +430,25 @@ channel. A channel holds the request and read data registers of two SRAMs,
 2 x (138 + 128) = 532 flops or about 194 um² of SDFHx1, plus the hold
 buffers on their 276 inputs, about 30% of its 9 x 84 = 756 um².
 
-The core height follows from the utilization. The core of 200 x 190 um is
-38,000 um², and the eight macros take 8 x 16.72 x 84 = 11,236 um² of it
-(29.6%). At the 53% starting utilization (cells and macros over the core,
-counted with scan flops) 20,140 um² is occupied, which leaves 8,904 um² for
-standard cells. About 13,000 SDFHx1 flops at 0.3645 um² take 4,739 um², and
-the other 41,500 cells of the estimate (see `Size`_) average 0.10 um². The
-aspect ratio is 200 / 190 = 1.05, inside the specification's 1.0 to 1.3. The
-first synthesis gives the cell area on which the outline is settled.
+The core height follows from the utilization of the first synthesis of the
+frozen RTL. Its cells take 12,979.2 um² with every plain flop counted at the
+area of its scan twin, and the eight macros take 8 x 16.72 x 84 =
+11,235.8 um². At the 53% starting utilization (cells and macros over the
+core) the core needs 24,215.0 / 0.53 = 45,688.7 um², and over the row's
+width that is 228.67 um, which rounds up to 847 rows of 0.27 um, or
+228.69 um. The row of 199.76 um rounds up to the 0.054 um site grid at
+199.80 um. The core is therefore 199.80 x 228.69 um (45,692 um², aspect ratio
+228.69 / 199.80 = 1.145, inside the specification's 1.0 to 1.3), and a margin
+of 2.16 um on each side gives a die of 204.12 x 233.01 um, or 47,562 um².
 
-The SRAM row is 84 um tall and leaves a logic band of 106 um above it. The
+This outline is frozen with the RTL. The floorplan settings hold it as
+numbers, and the floorplan stage reports how far the current netlist lies
+from the 53% target without changing it. The floorplan check holds the placed
+design to the frozen core and to a die of at most 47,563 um². The first
+estimate of the plan, a core of 200 x 190 um at aspect ratio 1.05, rested on
+the size estimate, which synthesis exceeded (see `Size`_).
+
+The SRAM row is 84 um tall and leaves a logic band of 144.69 um above it. The
 band follows the data flow. The DMRS input, Gold sequence, LS unit, RB buffer
 and covariance unit lie in the west third, the tracker control above its SRAM
 channels, the solve engine at the centre, and the record packing and
@@ -453,9 +462,9 @@ along its edge.
 Edge   Group                Pins  Span                         Per pin
 =====  ===================  ====  ===========================  ============
 West   pt_in                 148  macro band, 84 um            0.57 um
-West   DMRS input            131  logic band, 106 um           0.81 um
+West   DMRS input            131  logic band, 144.7 um         1.10 um
 East   pt_out                148  macro band, 84 um            0.57 um
-East   Equalizer port        152  logic band, 106 um           0.70 um
+East   Equalizer port        152  logic band, 144.7 um         0.95 um
 North  AXI4-Lite, clocks,    143  whole edge, 200 um           1.40 um
        resets and scan
 =====  ===================  ====  ===========================  ============
@@ -469,11 +478,6 @@ equalizer pins sit on M4, the pass-through pins on M6 and the north pins on
 M5. The channels and the
 columns are the only placement sites in the macro band, so any repeater on
 the bus is placed there.
-
-The layout of the frozen RTL (sign-off run R1) has a die of 47,562 um² and a
-core of 45,692 um², 199.80 um wide and 228.69 um tall (aspect ratio 1.145).
-The core is taller than the 190 um first planned because synthesis gave more
-cells than the size estimate.
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps (M5 over the SRAMs to reach their M4 supply pins), M7 straps every

@@ -46,16 +46,20 @@ set sram        [$library findMaster $sram_master]
 set sram_width  [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 
-# Width follows the SRAM row, and the height takes the area at the target utilization
-set sram_count  [llength $sram_row]
-set row_width   [expr {$sram_count * $sram_width + $sram_count / 2 * $sram_channel}]
-set core_width  [expr {ceil(($row_width + 2 * $sram_end_column) / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / $floorplan_utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set end_column  [expr {($core_width - $row_width) / 2}]
+# Frozen outline against the area of the current netlist
+set sram_count   [llength $sram_row]
+set row_width    [expr {$sram_count * $sram_width + $sram_count / 2 * $sram_channel}]
+set sized_width  [expr {ceil(($row_width + 2 * $sram_end_column) / $site_width) * $site_width}]
+set sized_height [expr {($cell_area + $macro_area) / $floorplan_utilization / $sized_width}]
+set sized_height [expr {ceil($sized_height / $row_height) * $row_height}]
+set utilization  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set end_column   [expr {($core_width - $row_width) / 2}]
 
 puts [format "floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $flop_count $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, end columns %.2f um" $core_width $core_height $end_column]
+puts [format "floorplan: core %.3f x %.3f um frozen, end columns %.2f um" $core_width $core_height $end_column]
+puts [format "floorplan: the netlist fills %.1f%% of the frozen core, %+.1f points from the %.0f%% target" \
+  [expr {100 * $utilization}] [expr {100 * ($utilization - $floorplan_utilization)}] [expr {100 * $floorplan_utilization}]]
+puts [format "floorplan: at the target the core would be %.3f x %.3f um" $sized_width $sized_height]
 
 set margin $floorplan_margin
 set core_x0 $margin

@@ -82,7 +82,7 @@ floorplan-check: $(PLACED_DONE)
 	@if PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_BAD) PLACED_DEF=$(FLOORPLAN_BAD) \
 	  openroad -exit -no_init $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/floorplan_bad.log 2>&1; then \
 	  echo "floorplan-check: the bad case $(FLOORPLAN_BAD) passed"; exit 1; fi
-	@for rule in utilization aspect orientation flush channel pin_side pass_heights chains; do \
+	@for rule in outline aspect orientation flush channel pin_side pass_heights chains; do \
 	  grep -q "^FAIL $$rule" $(LAYOUT_DIR)/logs/floorplan_bad.log \
 	    || { echo "floorplan-check: the bad case did not fail $$rule"; exit 1; }; done
 	@echo "floorplan-check: the bad case failed as it must"

@@ -7,6 +7,11 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 set floorplan_utilization 0.53
+
+# The outline was frozen with the RTL, so these numbers hold it and the
+# utilization target above only sizes the floorplan's report.
+set core_width            199.800
+set core_height           228.690
 set floorplan_margin      2.16
 set sram_master           fakeram_256x128
 set sram_channel          9.0

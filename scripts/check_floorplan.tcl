@@ -11,7 +11,9 @@ source $root/flow/settings.tcl
 # Targets of the specification and the plan
 # -----------------------------------------------------------------------------
 set target_utilization 0.53
-set utilization_margin 0.01
+set frozen_core_width  199.80
+set frozen_core_height 228.69
+set die_area_max       47563
 set aspect_min         1.0
 set aspect_max         1.3
 set sram_count         8
@@ -110,8 +112,18 @@ while {[gets $source line] >= 0} {
 }
 close $source
 set utilization [expr {$area / ($core_w * $core_h)}]
-result [expr {abs($utilization - $target_utilization) <= $utilization_margin}] utilization \
-  [format "%.3f at the floorplan (%.1f um2 over %.1f x %.1f um)" $utilization $area $core_w $core_h]
+puts [format "INFO utilization %.3f at the floorplan (%.1f um2 over %.2f x %.2f um), %+.3f from the target %.2f" \
+  $utilization $area $core_w $core_h [expr {$utilization - $target_utilization}] $target_utilization]
+
+# -----------------------------------------------------------------------------
+# Frozen outline
+# -----------------------------------------------------------------------------
+set die_w    [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_h    [expr {[um [$die yMax]] - [um [$die yMin]]}]
+set die_area [expr {$die_w * $die_h}]
+result [expr {abs($core_w - $frozen_core_width) < 0.005 && abs($core_h - $frozen_core_height) < 0.005 && $die_area <= $die_area_max}] outline \
+  [format "core %.2f x %.2f um (frozen %.2f x %.2f), die %.2f x %.2f um = %.0f um2 (at most %d)" \
+    $core_w $core_h $frozen_core_width $frozen_core_height $die_w $die_h $die_area $die_area_max]
 
 set aspect [expr {max($core_w, $core_h) / min($core_w, $core_h)}]
 result [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] aspect [format "%.3f" $aspect]

@@ -84,3 +84,8 @@ max = 48
 [[goal]]
 figure = "bench_latency_cycles"
 max = 256
+
+# Outline at RTL freeze: die 204.12 x 233.01 um, core 199.80 x 228.69 um
+[[goal]]
+figure = "die_area_um2"
+max = 47563
