@@ -38,8 +38,11 @@ that edge. cfg_clk has twice the core_clk period from the same process, and
 its rising edges coincide with every second core_clk edge.
 
 Both resets are held low from time 0 for their minimum lengths (8 core_clk
-cycles, which is also 4 cfg_clk cycles) and released. No output is judged
-before its domain has left that first reset.
+cycles, which is also 4 cfg_clk cycles) and released. With the plusarg
+``+power_up=alone`` cfg_rst_n is held low alone for its minimum length and
+released, and 12 cycles later core_rst_n is held low alone for its minimum
+length, so each domain leaves its start state while the other one runs. No
+output is judged before its domain has left that first reset.
 
 A run passes when its last line is ``BENCH PASS``. Every failed check prints
 a line starting with ``BENCH FAIL``, the run goes on, and the run ends with
@@ -92,6 +95,11 @@ sampled low and high again.
        cycles when no equalizer request was accepted in between, and at most
        272 cycles otherwise (the 21-cycle strobe with contention of
        *Lielupe-CE equalizer port*, 16 cycles above the uncontended 5).
+   * - RB latency from idle
+     - At most 192 cycles, without equalizer requests, for an RB whose last
+       element is accepted when every earlier RB has given its strobe (the
+       limit for an RB that arrives at an idle block in *Lielupe-CE plan*,
+       section Latency and throughput).
    * - pt_out
      - Equals pt_in of two cycles earlier, every bit, in every cycle after the
        first reset. pt_in takes a new random value every cycle.
@@ -198,8 +206,15 @@ covers.
        of Q0.17, on both sides of the inverse square root's saturation.
        Full-scale values of random sign with PORT_MASK 0x5, 0xA and 0xF, so
        that a residual passes the 12-bit clamp in both directions. Clean
-       high-power channels with load 1 and 0xFFFF. SATURATIONS must match the
-       model after each of these symbols.
+       high-power channels with load 1 and 0xFFFF. Then restarted 6-RB
+       symbols in which only one source of the solve engine saturates, so
+       that each of the three contexts meets it. In three of them antenna 1
+       copies antenna 0 with no load and no shrinkage, so the second pivot
+       rounds below zero in some RBs and only the inverse square root
+       flags. In the last antenna 1 is three times antenna 0 plus weaker
+       noise, and with OUT_SCALE 2 only the W(1,0) field saturates, which
+       lane 0 captures. SATURATIONS must match the model after each of these
+       symbols.
      - none
    * - test=config
      - Structured symbols (a per-RB channel, a rank-one interferer and noise,
@@ -227,6 +242,16 @@ covers.
        symbol's start beat follows its last element at once. The enabled
        symbol after the disabled one blends.
      - DR-15, DR-18
+   * - test=resets_core, random start
+     - test=resets_core with ``+verilator+rand+reset+2 +verilator+seed+3``,
+       so that every register, memory and bench variable starts at a random
+       value, the power-up reset of both domains together included.
+     - DR-6
+   * - test=resets_cfg, random start
+     - test=resets_cfg with ``+power_up=alone +verilator+rand+reset+2
+       +verilator+seed+6``, so that each reset alone takes its domain from a
+       random start state while the other domain runs.
+     - DR-6, DR-7
    * - test=axi
      - Reset values, writes in each order (AW first, W first, together) to
        every read-write register with read-back, all 16 strobe patterns,
@@ -319,6 +344,8 @@ The figures below are printed by the runs named. rb_cycles is the number of
 cycles from the first to the last eq_rec_valid of the second symbol of
 test=workload divided by 272 and rounded up. latency_cycles is the worst RB
 of test=latency from the acceptance of its last element to its strobe.
+idle_latency is the latency of an RB that arrives at an idle block, which
+every run prints in a BENCH NOTE line.
 
 .. list-table::
    :header-rows: 1
@@ -336,10 +363,16 @@ of test=latency from the acceptance of its last element to its strobe.
      - test=latency
      - 242
      - 256
+   * - idle_latency
+     - every run
+     - 188
+     - 192
 
-Both values come from Verilator 5.046 runs of the bench on the RTL of this
-revision, and the four-state simulator gave the same values from the same
-vectors. The worst latency
+All three values come from Verilator 5.046 runs of the bench on the RTL of
+this revision. For rb_cycles and latency_cycles the four-state simulator
+gave the same values from the same vectors, and idle_latency was not run
+there. Every one of the 94 RBs from an idle block in the twelve runs took
+exactly 188 cycles. The worst latency
 pattern was found by sweeping the length (1 to 60 cycles) and the element
 position (0 to 11) of one idle gap in a sustained stream, a second gap after
 it, and RB spacings from 48 to 260 cycles. No pattern gave more than 242
@@ -351,53 +384,112 @@ Mutants and coverage
 
 The sign-off mutant check (``signoff run signoff/lielupe_ce.toml --only
 mutants``) on this revision and these vectors caught 27 of the 30 mutants
-drawn over all modules and 15 of the 20 drawn in control logic, against bars
-of 26 and 14. The table below lists the survivors and what was done about
-each.
+drawn over all modules and 18 of the 20 drawn in control logic, against bars
+of 26 and 14. One more mutant of the first draw was proved equivalent and
+replaced. Before the runs and checks of this revision, eight mutants
+survived, and the check then caught 27 and 15. The table below gives each of
+them with the test that now catches it or the analysis that shows no
+stimulus at the ports can reach it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 58
+   :widths: 8 30 62
 
    * - Mutant
      - Change
      - Status
    * - 0
-     - cov_unit.sv:309, bit 27 of a 28-bit covariance sum inverted
-     - The top bit of the sum. No run drives a sum that far, and whether
-       any input can was not analysed.
-   * - 22, 28
-     - solve_regfile.sv:62, lane_hit of context 2 entries 5 and 14
-     - Not analysed. No stimulus at the ports was found for them.
+     - cov_unit.sv:309, bit 27 of the difference of a covariance sum
+       inverted (odd sum of multiplier 6, the imaginary part of entry
+       (3,1))
+     - Not reachable. The sum register takes this difference in phase 3 of
+       each element and a sum in phase 2. The inverted bit adds 2^27 modulo
+       2^28, and the additions carry that offset unchanged. A pass clears
+       the base at count 2 and then subtracts exactly 12 times (counts 3, 7
+       to 47), so the offset is 12 x 2^27, which is 0 modulo 2^28, when the
+       tracker reads the sum after pass_end. A core reset stops the pass and
+       the next one starts from a zero base. The bit serves the function,
+       since it is the sign bit of a sum that can exceed 2^26 in magnitude.
+   * - 22
+     - solve_regfile.sv:62, write select of entry 5 in context 2, its write
+       and context term inverted
+     - Not reachable. The mutated netlist places the term in lane 0's
+       select (mutant 28 names lane 1's). The select then fires only while
+       lane 0's write entry is 5. That entry is the dest field of the
+       program row, delayed through the lane's control registers, which
+       every cycle refills. lane_program_2 gives lane 0 the dests 0, 1, 2,
+       3, 4, 6, 7, 8, 10, 11 and 14 in all 64 phases, never 5. Only a random
+       start state can hold 5 there, for the first four cycles, and entry 5
+       is a load entry that the next job of context 2 writes before any
+       read. This logic does not serve the function with two lanes.
+   * - 28
+     - solve_regfile.sv:62, write select of entry 14 in context 2, lane 1's
+       write inverted
+     - Not reachable, for the same reason. lane_program_2 gives lane 1 the
+       dests 0, 5, 6, 8, 9, 10, 12, 13 and 15, never 14. Entry 14 is written
+       at age 1 (sum31) before any read at age 2, so a write from a random
+       start state is overwritten. This logic does not serve the function
+       with two lanes.
    * - 90
-     - isqrt_unit.sv:247, output saturation flag stuck at 0
-     - test=saturation drives a silent antenna with loads that put its
-       diagonal from 1 to 64 units, across the output saturation, and the
-       mutant still survives. Those RBs probably saturate another flagged
-       value as well, which was not proved.
+     - isqrt_unit.sv:247, saturation flag of the thread at the output stage
+       stuck at 0
+     - Caught by test=saturation. The symbols with antenna 1 a copy of
+       antenna 0 give RBs whose second pivot rounds below zero, so that the
+       inverse square root alone flags them, and SATURATIONS reads 0x143
+       where the model expects 0x144.
    * - 91
-     - isqrt_unit.sv:62, step load stuck at 1 in multiply_hit
-     - Not analysed.
+     - isqrt_unit.sv:62, bound step <= 13 of multiply_hit stuck at 1
+     - Not reachable. A thread then also drives the multiplier at step 15,
+       its output step, with an update. The two-lane program starts thread 0
+       at phases 0 and 27 and thread 1 at phases 7 and 34, so at either
+       thread's step 15 the other thread is at step 8, at step 1 or idle,
+       and never at an odd step from 3 to 13 that uses the multiplier. The
+       extra product lands a cycle later in the estimate of a finished
+       thread, which the next operation on that thread overwrites at its
+       seed step, and the saturation flag it may set is cleared at the
+       normalize step. The bound serves no function seen at the ports. It
+       only keeps the multiplier idle at step 15.
    * - 101
-     - solve_record.sv:210, context saturation match stuck at 0
-     - test=saturation mixes saturating and clean RBs in sustained symbols,
-       and the mutant still survives. Not analysed further.
+     - solve_record.sv:210, context match of the saturation flag stuck at 0
+       (lane 0, context 2)
+     - Caught by test=saturation. In the symbol with antenna 1 three times
+       antenna 0 only the W(1,0) field saturates, and lane 0 captures it.
+       The two RBs of context 2 go uncounted, and SATURATIONS reads 0x154
+       where the model expects 0x156.
    * - 105
      - dmrs_in.sv:161, load condition of symbol_forget_shift inverted
-     - The register then also takes the copy made at a disabled symbol's
-       start beat. test=inflight sends a disabled start beat directly after
-       the last RB of a blending symbol, and the mutant still survives.
-       The last RB appears to take its settings before the disabled copy
-       arrives, which was reasoned and not proved.
+     - Not reachable. port_cfg changes only when a start-of-symbol beat is
+       accepted, and the mutated register loads it in every cycle except
+       the one after an enabled start beat. Both registers then differ only
+       in the second cycle after an enabled start beat (S + 2 for a beat
+       accepted at S), and from S + 2 after a disabled start beat to S + 2
+       of the next enabled one. The LS result register takes the setting two
+       cycles after the acceptance of an RB's last element, through the
+       port register and the LS input register, with no stall. The last RB
+       before a start beat accepted at S therefore takes it at S + 1 at the
+       latest, and the first RB after an enabled one at S + 13 at the
+       earliest. Elements of a disabled symbol complete no RB. The enable
+       serves no function seen at the ports. It only keeps the register
+       from toggling.
    * - 107
      - solve_seq.sv:60, busy stuck at 1
-     - The solve grid then never restarts for an RB that arrives at an idle
-       block, which adds up to 47 cycles. That stays inside the 256-cycle
-       limit, and no document gives a tighter latency for such an RB, so
-       no check at the ports can see it.
+     - Caught by the 192-cycle limit for an RB that arrives at an idle
+       block, which every run but test=contention meets. The sign-off check
+       records test=axi, where RB 0 takes 214 cycles, and test=workload
+       fails as well, with 196 cycles.
+
+The analysis of mutants 0, 22, 28, 91 and 105 was made from the RTL and
+the program tables. No proof was run on it. The register file holds 42
+such write selects, 14 in each context, that the two-lane program never
+uses: lane 0 never writes entries 0, 5, 9, 12, 13 and 15, and lane 1 never
+writes entries 0 to 4, 7, 11 and 14.
 
 The sign-off coverage check (``--only coverage``) passed on the same
-revision. The three branches that no run reaches are listed below.
+revision with 100% of lines and 99.70% of branches. The three branches that
+no run reached before are listed below. A separate line-coverage build of
+the bench in Verilator showed which runs reach the first two, and both are
+reached only from the random start state, so their stimulus is not part of
+the function.
 
 .. list-table::
    :header-rows: 1
@@ -406,11 +498,13 @@ revision. The three branches that no run reaches are listed below.
    * - Branch
      - Status
    * - isqrt_unit.sv:218, a product below -131072
-     - Not reached, and not analysed.
+     - Reached once in the random-start run of test=resets_core and in no
+       run from a defined state. Not analysed further.
    * - solve_field_round.sv:23, a field shift below -20
-     - Needs an exponent of 32 or more at OUT_SCALE 0, which the 5-bit even
-       exponent of *Lielupe-CE solve engine* cannot hold. Reasoned, not
-       proved.
+     - Reached in the random-start run of test=resets_cfg, by a context
+       shift that no job has loaded yet. A job needs an exponent of 32 or
+       more at OUT_SCALE 0 to reach it, which the 5-bit even exponent of
+       *Lielupe-CE solve engine* cannot hold. Reasoned, not proved.
    * - tracker.sv:344, a rounded mantissa of exactly 16384
      - Not reached, and not analysed.
 
@@ -432,9 +526,14 @@ Records written before a core reset are not compared after it, since they
 read as undefined until written again. The shift mode and the scan chains
 are not exercised by this bench.
 
-No run in the list starts from a random state of the design. With
-``+verilator+rand+reset+2`` the runs pass for seeds 4, 5, 7, 8, 9 and 11,
-and stop at the first clock edge for seeds 1, 3, 6 and 10 on two assertions
-of the design (isqrt_unit.sv:332 and tracker.sv:473). Those assertions are
-enabled by the domain reset, which a random start can leave high until the
-reset input has passed the synchronizer.
+Two runs start from a random state, with ``+verilator+rand+reset+2`` and
+seeds 3 and 6. On the RTL before its checks waited for the synchronized
+reset, both seeds stop at the first clock edges on tracker.sv:473 and
+tracker.sv:471, so these runs would have caught that fault. On the current
+RTL, seeds 1 to 30 of both reset tests, with either power-up order, pass
+except seeds 10 and 18. These stop at the first clock edge on the register
+file's program check (solve_regfile.sv:97, two writes to one entry), which
+is still enabled without waiting for the synchronized reset. Both seeds stay
+out of the run list, because a failing run stops the mutant check, and they
+stand here as an open miss of the RTL's checks until that check waits for
+the reset.
