@@ -124,6 +124,7 @@ module solve_engine
     .N_LANES (N_LANES)
   ) u_regfile (
     .clk                 (clk),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .lane_read_context   (read_context),
     .lane_read_entry     (read_entry),

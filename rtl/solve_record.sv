@@ -59,6 +59,22 @@ module solve_record #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------------------
   // Rounding stage, one per source
   // ---------------------------------------------------------------------------
@@ -180,12 +196,16 @@ module solve_record #(
         .gated_clk (gated_clk)
       );
 
+`ifndef SYNTHESIS
       // Program check
       always_ff @(posedge clk) begin
-        assert ($countones(hit) <= 1)
-          else $error("solve_record: two captures of field %0d of context %0d", field,
-                      context_index);
+        if (rst_n && reset_seen) begin
+          assert ($countones(hit) <= 1)
+            else $error("solve_record: two captures of field %0d of context %0d", field,
+                        context_index);
+        end
       end
+`endif
 
       always_ff @(posedge gated_clk) begin
         value <= data;

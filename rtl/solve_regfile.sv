@@ -6,6 +6,7 @@ module solve_regfile #(
   parameter int N_LANES = 2
 ) (
   input  logic                          clk,
+  input  logic                          rst_n,
   input  logic                          scan_en,
 
   // Lane read ports, two per lane
@@ -40,6 +41,22 @@ module solve_regfile #(
   localparam int WEIGHT_FIRST = 10;
 
   logic [35:0] entry [CONTEXTS][ENTRIES];
+
+`ifndef SYNTHESIS
+  // Checks start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -91,12 +108,16 @@ module solve_regfile #(
         .gated_clk (gated_clk)
       );
 
+`ifndef SYNTHESIS
       // Program check
       always_ff @(posedge clk) begin
-        assert ($countones({lane_hit, isqrt_hit, load_hit}) <= 1)
-          else $error("solve_regfile: two writes to entry %0d of context %0d", entry_index,
-                      context_index);
+        if (rst_n && reset_seen) begin
+          assert ($countones({lane_hit, isqrt_hit, load_hit}) <= 1)
+            else $error("solve_regfile: two writes to entry %0d of context %0d", entry_index,
+                        context_index);
+        end
       end
+`endif
 
       always_ff @(posedge gated_clk) begin
         value <= data;

@@ -466,7 +466,11 @@ module tracker
 `ifndef SYNTHESIS
   // Checks start at the synchronized reset, since a random start state may
   // hold any value until the reset reaches this unit.
-  bit reset_seen = 1'b0;
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
