@@ -19,8 +19,114 @@ specified in *Lielupe-CE interface*, and the floorplan and budgets in
 *Lielupe-CE plan*. This document gives what the chip must provide and what
 it can rely on.
 
+Measured figures come from the final database of the flow build of commit
+cd7e9f9, called build cd7e9f9 below, as read back in *Hand-off views of the
+final layout: read back*. Figures of sign-off run R1 (commit 4fa7d12) are
+marked R1. Each table names its source in its last column or in the sentence
+that introduces it, so that the figures of the signed-off run can replace
+them row by row.
+
+Outline and pins
+================
+
+Outline
+-------
+
+The block is a rectangle of class BLOCK with its origin at the lower left
+corner of the die. The abstract has no SYMMETRY statement, and the pin map
+below holds for orientation R0. The outline is given in the table below.
+
+=================  ==========================  ==============
+Item               Value                       Source
+=================  ==========================  ==============
+Die                204.12 x 233.01 um          build cd7e9f9
+Core               199.80 x 228.69 um          build cd7e9f9
+Core offset        2.16 um on every side       build cd7e9f9
+Aspect ratio       1.145 (core)                build cd7e9f9
+=================  ==========================  ==============
+
+The eight SRAMs stand in one row along the south edge of the core, 84 um
+tall, and the logic band lies above them.
+
+Pin map
+-------
+
+Every signal pin is a rectangle that touches the die edge, on the layer
+given in the table below. Positions are the pin centres, measured along the
+edge from the origin. The south edge has no pin.
+
+=====  ===================  ====  =====  ====================  ===========  ================
+Edge   Group                Pins  Layer  Span (um)             Least pitch  Pin shape (um)
+=====  ===================  ====  =====  ====================  ===========  ================
+West   pt_in                 148  M6     y 3.216 to 75.664     0.448        0.070 x 0.032
+West   DMRS input            131  M4     y 160.620 to 213.228  0.096        0.084 x 0.024
+East   pt_out                148  M6     y 3.216 to 75.664     0.448        0.070 x 0.032
+East   Equalizer port        152  M4     y 88.236 to 216.300   0.096        0.084 x 0.024
+North  Scan                   33  M5     x 4.044 to 196.044    0.096        0.024 x 0.084
+North  Clocks and resets       4  M5     x 93.324 to 125.484   2.688        0.024 x 0.084
+North  AXI4-Lite             106  M5     x 94.188 to 200.076   0.096        0.024 x 0.084
+=====  ===================  ====  =====  ====================  ===========  ================
+
+pt_out[i] leaves the east edge at the same height as pt_in[i] enters the
+west edge, in the same bit order, seven M6 tracks apart. The clock and reset
+pins are placed as listed below.
+
+==========  =========  =====
+Pin         x (um)     Layer
+==========  =========  =====
+cfg_rst_n   93.324     M5
+cfg_clk     99.372     M5
+core_clk    102.060    M5
+core_rst_n  125.484    M5
+==========  =========  =====
+
+Supply pins
+-----------
+
+The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide, running
+from y = 2.151 to 230.859 um. The chip's grid connects to them from above.
+Their positions are given in the table below.
+
+=====  ======  ==========================================
+Net    Straps  Left edge of each strap (um)
+=====  ======  ==========================================
+VSS    10      5.36 + 21.6 k, for k = 0 to 9
+VDD    9       8.56 + 21.6 k, for k = 0 to 8
+=====  ======  ==========================================
+
+Blockages and routing layers
+----------------------------
+
+The abstract obstructs M1 to M9 over the whole die and leaves open only each
+pin, grown by its layer's minimum spacing. No routing layer is left free over
+the block, so the chip routes around it. The only path across the block is
+the pass-through bus, which crosses on M6 inside the block. The abstract has
+no antenna values, so the chip's antenna check does not see the gate area
+behind the block's inputs.
+
+Static IR drop
+--------------
+
+The block holds static IR drop within the specification's 3% per rail with
+each SRAM counted at 3.5 mW while accessed. Sign-off feeds each supply net
+over its block pins, the M9 straps, so the share assumed at the block's pins
+is zero. The chip's own drop to the straps adds
+to the block's and must come out of the chip's share of the supply budget.
+If both levels share the specification's 3%, R1 leaves the chip the share in
+the table below.
+
+=====  ===========  ===============  ======
+Rail   Block drop   Left to 3%       Source
+=====  ===========  ===============  ======
+VDD    1.68%        1.32%            R1
+VSS    1.46%        1.54%            R1
+=====  ===========  ===============  ======
+
 Clocks
 ======
+
+Frequencies and relation
+------------------------
 
 The block takes two clocks, which the chip must derive from one source.
 
@@ -37,11 +143,41 @@ between the clocks inside the block as plain synchronous paths of one
 core_clk period, with no synchronizer. The block's sign-off times these paths
 with the two clocks aligned at the pins, so any skew between core_clk and
 cfg_clk at the pins comes out of their slack. The chip's clock tree must
-therefore balance the two clock pins to each other. The Liberty view of each
-corner gives the insertion delay from each clock pin. The AXI4-Lite ports are
+therefore balance the two clock pins to each other. The AXI4-Lite ports are
 timed against cfg_clk, and every other functional port against core_clk.
 
 In the scan shift mode both clocks run at 100 MHz with scan_en high.
+
+Insertion delay and skew
+------------------------
+
+The insertion delay from each clock pin to the block's registers is given in
+the table below, in ps, as ``scripts/clock_report.tcl`` measures it on build
+cd7e9f9 with the final extraction (late arrivals, one corner a session). Skew
+is the spread over all registers of the clock, and the last column gives the
+port register farthest from the mean.
+
+======  ===========================  =====  ===========================  =====  =====================
+Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
+======  ===========================  =====  ===========================  =====  =====================
+SS      269.0 / 287.3 / 306.5        37.5   304.0 / 304.8 / 305.5        1.5    +17.3 (core_clk)
+TT      198.2 / 209.6 / 223.6        25.4   212.1 / 213.0 / 213.6        1.5    -11.2 (core_clk)
+FF      155.9 / 166.3 / 178.3        22.5   159.5 / 160.4 / 161.1        1.6    +9.8 (core_clk)
+======  ===========================  =====  ===========================  =====  =====================
+
+The timing models carry the clock tree as min_clock_tree_path and
+max_clock_tree_path arcs. Their rising values at zero input slew are given in
+the table below, in ps, from the models of build cd7e9f9. The chip's tree
+must allow for this insertion when it balances the block's clock pins
+against the registers that talk to the block.
+
+======  =====================  =====================
+Corner  core_clk min / max     cfg_clk min / max
+======  =====================  =====================
+SS      227.59 / 276.10        272.64 / 282.10
+TT      168.76 / 202.52        191.47 / 198.11
+FF      134.63 / 162.67        144.67 / 149.62
+======  =====================  =====================
 
 Resets
 ======
@@ -67,6 +203,115 @@ so the fabric must be reset with it. The pass-through bus is affected by
 neither. The full list of effects is in *Lielupe-CE interface*, section
 *Resets in mid-transfer*.
 
+The constraints bound each reset pin to its first synchronizer stage within
+one period of its clock and cut its hold check, because that stage samples
+the reset as data. The models therefore give each reset a setup check and no
+hold check.
+
+Port timing
+===========
+
+Budgets
+-------
+
+The boundary timing assumes the external delays listed in the table below,
+which the specification gives. They are referred to the mean clock arrival
+at the block's registers, so the chip must clock the registers that talk to
+the block at that arrival. The time left inside the block is the period less
+30 ps of setup uncertainty and the external delay.
+
+=================  ========  ======================  ====================
+Interface          Clock     Input and output delay  Left inside
+=================  ========  ======================  ====================
+DMRS input         core_clk  410 ps                  577 ps
+Pass-through       core_clk  510 ps                  477 ps
+Equalizer port     core_clk  460 ps                  527 ps
+AXI4-Lite          cfg_clk   1,120 ps                884 ps
+Scan, func mode    core_clk  508 ps                  479 ps
+=================  ========  ======================  ====================
+
+In the shift mode every port has 4.0 ns in and out, 40% of the 10 ns shift
+period. Every output comes from a register, and every input meets a register
+within a few cells of its pin. No path runs from an input port to an output
+port through logic.
+
+Measured against the budgets
+----------------------------
+
+The worst slack of each interface against these budgets, in func mode, is
+given in the table below in ps. The first figure of each pair is OpenSTA's
+on the final DEF with the final extraction, the second the router's own
+timer on the final database. Both read ``constraints/func.sdc`` of build
+cd7e9f9.
+
+==================  ===============  ===============  =========
+Interface           Setup, SS        Hold, FF         Source
+==================  ===============  ===============  =========
+DMRS input          188.5 / 185.7    25.2 / 22.8      cd7e9f9
+dmrs_ready          338.4 / 305.1    85.9 / 72.6      cd7e9f9
+pt_in               199.9 / 197.0    13.7 / 11.3      cd7e9f9
+pt_out              161.2 / 127.8    62.6 / 46.8      cd7e9f9
+Equalizer inputs    29.2 / 25.7      26.0 / 23.5      cd7e9f9
+Equalizer outputs   241.2 / 207.7    57.7 / 41.9      cd7e9f9
+AXI4-Lite inputs    511.5 / 511.4    13.4 / 12.9      cd7e9f9
+AXI4-Lite outputs   670.6 / 664.9    54.4 / 51.7      cd7e9f9
+scan_in             260.3 / 257.5    40.4 / 38.1      cd7e9f9
+scan_out            176.5 / 148.3    60.6 / 39.2      cd7e9f9
+Resets              960.2 / 960.2    not timed        cd7e9f9
+==================  ===============  ===============  =========
+
+The two timers refer the port delays to different registers near the mean.
+For an output, OpenSTA also takes that register's late arrival at setup and
+its early arrival at hold, which is the optimistic side of each, and the
+router's timer takes the other side. The output slacks therefore read up to
+34 ps lower at setup and 22 ps lower at hold in the router's timer. Sign-off
+runs OpenSTA.
+
+At the pins, from the timing models
+-----------------------------------
+
+The table below gives the worst figure of each interface at the block's pins
+in ps, from the func models of build cd7e9f9, read in OpenSTA with propagated
+clocks, zero input slew and 4 fF on every output. Setup and hold are referred
+to the clock edge at the block's clock pin, and clock-to-output runs from
+that edge to the output pin, with the chip's 5% on-chip variation applied to
+the model's delay arcs (see `Using the timing models`_).
+
+==================  ===================  =========  =========  =========
+Interface           Figure               SS         TT         FF
+==================  ===================  =========  =========  =========
+DMRS input          setup / hold         106 / 147  54 / 120   27 / 104
+pt_in               setup / hold         -22 / 177  -35 / 140  -40 / 121
+Equalizer inputs    setup / hold         216 / 164  145 / 123  110 / 104
+AXI4-Lite inputs    setup / hold         69 / 214   34 / 156   17 / 119
+scan_in             setup / hold         20 / 180   -6 / 130   -21 / 106
+dmrs_ready          clock-to-output      432 - 510  304 - 353  230 - 265
+pt_out              clock-to-output      374 - 588  267 - 415  207 - 317
+Equalizer outputs   clock-to-output      362 - 558  260 - 388  202 - 292
+AXI4-Lite outputs   clock-to-output      389 - 510  269 - 347  200 - 254
+scan_out            clock-to-output      396 - 575  278 - 407  207 - 312
+==================  ===================  =========  =========  =========
+
+Each clock-to-output entry gives the least early and the largest late figure
+of the interface. The shift model at SS holds the same figures as the func
+model at SS.
+
+Using the timing models
+-----------------------
+
+Each corner's model was written in a session with only that corner loaded,
+so the FF model holds the fast clock-to-output, and from the mode's SDC
+without its driving cells. On build cd7e9f9 the port's driving cell moved the
+late clock-to-output of eq_rsp_data[112] by 16.6 ps, from 557.5 to 574.0 ps,
+so the chip adds its own drivers when it times the block. The models' setup
+and hold checks include the block's on-chip variation. Their delay arcs do
+not, and the chip must apply its own ``set_timing_derate -cell_delay`` (the
+block's sign-off uses 1.05 late and 0.95 early) to them as to any cell. So
+read, the SS and FF models agree with the full database within 0.8 ps on the
+paths compared. The figures hold for propagated clocks. With an ideal clock
+OpenSTA also takes the model's clock tree delay off its checks (227.6 ps at
+SS for dmrs_sos).
+
 DMRS input and pass-through bus
 ===============================
 
@@ -82,9 +327,12 @@ point of the sequence, and the FFT sends the RBs from there.
 
 The pass-through bus has a latency of exactly two core_clk cycles from pt_in
 to pt_out, in every mode of operation, under either reset and with any
-configuration. It has no reset and no enable. pt_out keeps pt_in's bit order
-and leaves the east edge at the same heights as pt_in enters the west edge.
-The equalizer must account for these two cycles in its element timing.
+configuration. Its first register stage stands in the column at the west end
+of the SRAM row and its second in the column at the east end, and it has no
+reset and no enable. The equalizer must account for these two cycles in its
+element timing. In the shift mode both stages are part of the scan chains,
+so pt_out carries scan data. The gate-level check on R1's netlist found
+pt_out equal to pt_in two cycles earlier in all 999 cycles checked.
 
 Equalizer port and records
 ==========================
@@ -138,77 +386,81 @@ and clears it again after the next symbol has started, because every symbol
 restarts while CLEAR is 1. A write of 0 or above 273 to NUM_RB is refused
 with SLVERR.
 
-Physical view
-=============
-
-The block is a rectangle of about 200 um by 190 um, settled from the first
-synthesis at 53% starting utilization. The pins lie on three edges as listed
-in the table below.
-
-=====  ============================================  ====
-Edge   Interfaces                                    Pins
-=====  ============================================  ====
-West   DMRS input, pass-through entry (pt_in)         279
-East   equalizer port, pass-through exit (pt_out)     300
-North  AXI4-Lite, clocks, resets, scan                143
-South  none (SRAM row)                                  0
-=====  ============================================  ====
-
-pt_in and pt_out lie in the southern 84 um of their edges, beside the SRAM
-row, on M6. The DMRS and equalizer pins lie above them on M4, and the north
-pins on M5. core_clk enters at the middle of the north edge. The die adds a
-margin of 2.16 um around the core on every side.
-
-Signals use M1 to M7 inside the block. M8 and M9 carry only the power mesh,
-and the supply pins VDD and VSS are the block's M9 straps. The chip connects
-its grid to these straps. The block holds static IR drop within 3% per rail
-with each SRAM counted at 3.5 mW while accessed, measured from its M9 pins.
-The chip's own drop to those pins adds to it and needs its own share of the
-chip's supply budget.
-
-The boundary timing assumes the external delays listed in the table below,
-which the specification gives.
-
-=================  ===============  =========================
-Interface          Clock            Input and output delay
-=================  ===============  =========================
-DMRS input         core_clk         410 ps
-Pass-through       core_clk         510 ps
-Equalizer port     core_clk         460 ps
-AXI4-Lite          cfg_clk          1,120 ps
-=================  ===============  =========================
-
-Every output comes from a register, and every input meets a register within
-a few cells of its pin. No path runs from an input port to an output port
-through logic.
-
 Scan
 ====
 
-The block has sixteen scan chains, fifteen on core_clk and one on cfg_clk,
-from scan_in[15:0] to scan_out[15:0]. In the shift mode scan_en is 1 and
-both clocks run at 100 MHz. Every flop is an SDFH scan flop, whose QN output
-inverts the data along the chain, and the pattern generator must take the
-inversion from the netlist. scan_en must be 0 in the functional mode, and
-scan_out must not be used there.
+Chains
+------
+
+The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0],
+stitched by location. Their lengths in build cd7e9f9, from the stitching
+stage's report, are given in the table below.
+
+=========  ========  ===========  ==============
+Chains     Clock     Flops each   Source
+=========  ========  ===========  ==============
+0 to 14    core_clk  1,204-1,207  build cd7e9f9
+15         cfg_clk   128          build cd7e9f9
+=========  ========  ===========  ==============
+
+In the shift mode scan_en is 1 and both clocks run at 100 MHz. Every flop is
+an SDFH scan flop, whose QN output inverts the data along the chain, and the
+pattern generator must take the inversion from the netlist. scan_en must be
+0 in the functional mode, and scan_out must not be used there. R1's netlist
+shifted all sixteen chains in the project's scan shift check.
+
+scan_en timing
+--------------
+
+Both signed-off modes hold scan_en constant, so the models carry no arc for
+it and sign-off does not time its changes. Timed with scan_en free on build
+cd7e9f9, with the change referred to the clock edge at the pins, it needs
+the figures in the table below, in ps. The tester's 4.0 ns from the clock
+edge meets both at every corner.
+
+======  ===========================  ========================  ====================
+Corner  Settled before a clock edge  Held after a clock edge   Latest arrival at SE
+======  ===========================  ========================  ====================
+SS      978                          220                       1,024
+FF      473                          129                       497
+======  ===========================  ========================  ====================
+
+Estimates
+=========
+
+The SRAM macro has only a typical Liberty view. Every figure above that
+rests on a path through an SRAM, and every SS and FF figure of the timing
+models where a path touches an SRAM, is therefore an estimate. So are the
+power and IR-drop figures of R1. The sign-off constraints give the SRAM's
+delays twice the on-chip variation of the standard cells to cover part of
+this.
 
 Hand-off views
 ==============
 
-The hand-off consists of the views listed in the table below, built from the
-signed-off database by the repository's Makefile.
+``make views`` builds the hand-off views listed in the table below from the
+final layout, into ``build/lielupe_ce/views`` (``VIEWS_DIR``). Each text view
+opens with a header that names the script that wrote it and the estimate
+above, and ``SHA256SUMS`` holds the checksum of every view.
 
-=================  ==========================================================
-View               Content
-=================  ==========================================================
-GDS                layout of the signed-off database, SRAM macros merged
-LEF                abstract with pins, M1 to M7 obstructions and M9 supply pins
-Liberty            timing model of the block, one per corner (SS and FF)
-Netlist            gate-level Verilog of the signed-off database
-SPEF               extracted parasitics, one per corner
-SDC                constraints of the functional and shift modes
-=================  ==========================================================
+==============================  ==========================================================
+File                            Content
+==============================  ==========================================================
+lielupe_ce.gds                  layout as sign-off reads it, cells merged, SRAMs as empty cells
+lielupe_ce.lef                  abstract with pins, M9 supply pins and M1 to M9 obstructions
+lielupe_ce_func_ss.lib          timing model, func mode, SS 0.63 V 100 C
+lielupe_ce_func_tt.lib          timing model, func mode, TT
+lielupe_ce_func_ff.lib          timing model, func mode, FF
+lielupe_ce_shift_ss.lib         timing model, shift mode, SS
+lielupe_ce.v                    netlist without tap, fill and decap cells
+lielupe_ce_physical.v           netlist of every placed cell with supply connections
+lielupe_ce_ss.spef, _tt, _ff    parasitics of the final extraction, one file per corner
+lielupe_ce_func.sdc             constraints of the functional mode
+lielupe_ce_shift.sdc            constraints of the shift mode
+==============================  ==========================================================
 
-The specification, the C reference model and the testbench come with them.
-The SRAM macro has only a typical Liberty view, so every timing and power
-figure that rests on it is an estimate.
+The kit's extraction rules hold one RC corner, so the three SPEF files carry
+the same parasitics. The SDC views refer every port delay to the register
+nearest the mean clock arrival, by name, where the project's SDC finds that
+register when it is read. The specification, the C reference model and the
+testbench come with the views.
