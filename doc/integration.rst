@@ -99,8 +99,8 @@ Blockages and routing layers
 
 The abstract obstructs M1 to M9 over the whole die and leaves open only each
 pin, grown by its layer's minimum spacing. No routing layer is left free over
-the block, so the chip routes around it. The only path across the block is
-the pass-through bus, which crosses on M6 inside the block. The abstract has
+the block, so the chip routes around it. The only signal that crosses the
+block is the pass-through bus, inside it on M6. The abstract has
 no antenna values, so the chip's antenna check does not see the gate area
 behind the block's inputs.
 
@@ -428,12 +428,14 @@ FF      473                          129                       497
 Estimates
 =========
 
-The SRAM macro has only a typical Liberty view. Every figure above that
-rests on a path through an SRAM, and every SS and FF figure of the timing
-models where a path touches an SRAM, is therefore an estimate. So are the
-power and IR-drop figures of R1. The sign-off constraints give the SRAM's
-delays twice the on-chip variation of the standard cells to cover part of
-this.
+The SRAM macro has only a typical Liberty view, so every SS and FF figure
+of a path through an SRAM is an estimate. In the timing models these are the
+minimum period of each clock, which internal paths set, and any check or arc
+whose path touches an SRAM. The port paths in the tables above start or end
+at flip-flops of the block, and the worst of each interface passes through
+no SRAM. The power and IR-drop figures of R1 rest on the same view and are
+estimates too. The sign-off constraints give the SRAM's delays twice the
+on-chip variation of the standard cells to cover part of this.
 
 Hand-off views
 ==============
