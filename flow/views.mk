@@ -41,7 +41,7 @@ view_session = $(VIEWS_ENV) $(1) $(PNR) flow/views.tcl > $(VIEWS_RUN_DIR)/$(2).l
 $(VIEWS_DONE): | $(FINAL_DONE)
 	@test -n "$(FINAL_DONE)" || { echo "views: flow/flow.mk sets no FINAL_DONE, so there is no final layout"; exit 1; }
 	@test -n "$(PNR)" || { echo "views: PNR, the place-and-route command that runs one Tcl script and exits, is not set"; exit 1; }
-	rm -f $(VIEWS_DIR)/views.done.*
+	rm -f $(VIEWS_DIR)/views.done.* $(VIEWS_DIR)/$(DESIGN)* $(VIEWS_DIR)/SHA256SUMS
 	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
 	@start=$$SECONDS; \
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds; \
