@@ -35,7 +35,8 @@ The views stage ran eleven sessions of ``flow/views.tcl`` with 4 threads in
 119 s, and a second call found the stamp and did nothing. The first build of
 the views gave SDC views that could not be read at FF (see `SDC views`_). The
 figures below are from the views built with the script as committed in
-2b4dfcc.
+2b4dfcc. A rebuild after the views stage was made to clear the old views
+first gave the same checksum for every file.
 
 Views written
 =============
