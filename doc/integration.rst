@@ -100,17 +100,17 @@ Blockages and routing layers
 The abstract obstructs M1 to M9 over the whole die and leaves open only each
 pin, grown by its layer's minimum spacing. No routing layer is left free over
 the block, so the chip routes around it. The only signal that crosses the
-block is the pass-through bus, inside it on M6. The abstract has
-no antenna values, so the chip's antenna check does not see the gate area
-behind the block's inputs.
+block is the pass-through bus, inside it on M6. The abstract has no antenna
+values, so the chip's antenna check does not see the gate area behind the
+block's inputs.
 
 Static IR drop
 --------------
 
-The block holds static IR drop within the specification's 3% per rail with
-each SRAM counted at 3.5 mW while accessed. Sign-off feeds each supply net
-over its block pins, the M9 straps, so the share assumed at the block's pins
-is zero. The chip's own drop to the straps adds
+The specification limits static IR drop to 3% per rail, with each SRAM
+counted at 3.5 mW while accessed, and R1 held the block within it. Sign-off
+feeds each supply net over its block pins, the M9 straps, so the share
+assumed at the block's pins is zero. The chip's own drop to the straps adds
 to the block's and must come out of the chip's share of the supply budget.
 If both levels share the specification's 3%, R1 leaves the chip the share in
 the table below.
@@ -215,7 +215,7 @@ Budgets
 -------
 
 The boundary timing assumes the external delays listed in the table below,
-which the specification gives. They are referred to the mean clock arrival
+which the specification gives for the functional interfaces. They are referred to the mean clock arrival
 at the block's registers, so the chip must clock the registers that talk to
 the block at that arrival. The time left inside the block is the period less
 30 ps of setup uncertainty and the external delay.
@@ -230,8 +230,9 @@ AXI4-Lite          cfg_clk   1,120 ps                884 ps
 Scan, func mode    core_clk  508 ps                  479 ps
 =================  ========  ======================  ====================
 
-In the shift mode every port has 4.0 ns in and out, 40% of the 10 ns shift
-period. Every output comes from a register, and every input meets a register
+The scan row is the constraints' own, half a period, because the chains
+carry no data in func mode. In the shift mode every port has 4.0 ns in and
+out, 40% of the 10 ns shift period. Every output comes from a register, and every input meets a register
 within a few cells of its pin. No path runs from an input port to an output
 port through logic.
 
@@ -244,21 +245,21 @@ on the final DEF with the final extraction, the second the router's own
 timer on the final database. Both read ``constraints/func.sdc`` of build
 cd7e9f9.
 
-==================  ===============  ===============  =========
+==================  ===============  ===============  =============
 Interface           Setup, SS        Hold, FF         Source
-==================  ===============  ===============  =========
-DMRS input          188.5 / 185.7    25.2 / 22.8      cd7e9f9
-dmrs_ready          338.4 / 305.1    85.9 / 72.6      cd7e9f9
-pt_in               199.9 / 197.0    13.7 / 11.3      cd7e9f9
-pt_out              161.2 / 127.8    62.6 / 46.8      cd7e9f9
-Equalizer inputs    29.2 / 25.7      26.0 / 23.5      cd7e9f9
-Equalizer outputs   241.2 / 207.7    57.7 / 41.9      cd7e9f9
-AXI4-Lite inputs    511.5 / 511.4    13.4 / 12.9      cd7e9f9
-AXI4-Lite outputs   670.6 / 664.9    54.4 / 51.7      cd7e9f9
-scan_in             260.3 / 257.5    40.4 / 38.1      cd7e9f9
-scan_out            176.5 / 148.3    60.6 / 39.2      cd7e9f9
-Resets              960.2 / 960.2    not timed        cd7e9f9
-==================  ===============  ===============  =========
+==================  ===============  ===============  =============
+DMRS input          188.5 / 185.7    25.2 / 22.8      build cd7e9f9
+dmrs_ready          338.4 / 305.1    85.9 / 72.6      build cd7e9f9
+pt_in               199.9 / 197.0    13.7 / 11.3      build cd7e9f9
+pt_out              161.2 / 127.8    62.6 / 46.8      build cd7e9f9
+Equalizer inputs    29.2 / 25.7      26.0 / 23.5      build cd7e9f9
+Equalizer outputs   241.2 / 207.7    57.7 / 41.9      build cd7e9f9
+AXI4-Lite inputs    511.5 / 511.4    13.4 / 12.9      build cd7e9f9
+AXI4-Lite outputs   670.6 / 664.9    54.4 / 51.7      build cd7e9f9
+scan_in             260.3 / 257.5    40.4 / 38.1      build cd7e9f9
+scan_out            176.5 / 148.3    60.6 / 39.2      build cd7e9f9
+Resets              960.2 / 960.2    not timed        build cd7e9f9
+==================  ===============  ===============  =============
 
 The two timers refer the port delays to different registers near the mean.
 For an output, OpenSTA also takes that register's late arrival at setup and
@@ -413,10 +414,11 @@ scan_en timing
 --------------
 
 Both signed-off modes hold scan_en constant, so the models carry no arc for
-it and sign-off does not time its changes. Timed with scan_en free on build
-cd7e9f9, with the change referred to the clock edge at the pins, it needs
-the figures in the table below, in ps. The tester's 4.0 ns from the clock
-edge meets both at every corner.
+it and sign-off does not time its changes. The router's timer on build
+cd7e9f9, with the shift SDC less its case analysis and the change referred
+to the clock edge at the pins, gives the needs in the table below, in ps. A
+tester that changes scan_en 4.0 ns after a clock edge meets both at SS and
+FF. TT was not timed.
 
 ======  ===========================  ========================  ====================
 Corner  Settled before a clock edge  Held after a clock edge   Latest arrival at SE
