@@ -111,6 +111,10 @@ that ``write_abstract_lef -bloat_occupied_layers`` writes covers every pin
 on its own layer and also obstructs the implant layers, which is why the
 script replaces its obstruction section.
 
+``openroad`` read the abstract after the kit's technology LEF and gave a
+BLOCK master of 204.12 x 233.01 um with 724 pins, 283 pin shapes on M4, 143
+on M5, 296 on M6 and 19 on M9, and the obstruction counts above.
+
 Timing models in OpenSTA
 ========================
 
@@ -180,7 +184,10 @@ dmrs_data[0], -112.08 against -112.01 for the hold slack of dmrs_data[32],
 eq_rsp_data[0], and 202.13 (212.77 without derate) against 202.10 for the
 early clock-to-output of eq_rsp_valid. The FF model therefore holds the fast
 corner's own clock-to-output, not the slow one, which is what writing each
-corner in a session of its own is for.
+corner in a session of its own is for. At TT the model with the same derate
+was set beside the router's timer on ``final.odb`` only. They agreed within
+0.6 ps, with 388.43 against 387.82 for the late clock-to-output of
+eq_rsp_data[112] and -128.19 in both for the hold slack of dmrs_data[32].
 
 The shift model at SS equals the func model at SS but for its name and the
 minimum period, which differ by less than 0.001 ps. Case analysis on scan_en
@@ -204,6 +211,8 @@ final DEF, COMPONENTS       784,091
 The final stage places no decap, so the physical-only cells are taps and
 fill, of the masters FILLER and FILLERxp5 in all three flavours and
 TAPCELL_ASAP7_75t_R. The physical netlist also holds the supply connections.
+``sta`` linked it with the TT Liberty, all 784,091 instances, with one
+warning for each supply pin of the eight SRAMs, whose Liberty has none.
 
 ``sta`` linked ``lielupe_ce.v`` with the kit's Liberty of each corner, read
 the SDC view and the SPEF view of the corner, and reported the worst slack in
@@ -274,9 +283,10 @@ The following were not checked, or were checked only in part.
 * The LEF was not placed in a top-level floorplan or routed to. It has no
   antenna values, so antenna rules at the block's pins are not covered by
   it.
-* The physical netlist was counted but not linked in a timer or run through
-  LVS.
-* The TT model was read but not set beside the full database.
+* The physical netlist was counted and linked but not timed, and not run
+  through LVS.
+* The TT model was set beside the router's timer only, not beside OpenSTA on
+  the final DEF.
 * Every model and figure that touches an SRAM rests on the typical-only view
   of fakeram_256x128, so the SS and FF figures are estimates there.
 * The views were compared with OpenSTA and the router's timer only, not with
