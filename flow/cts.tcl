@@ -79,6 +79,13 @@ foreach inst $sram_clocks {
 }
 
 # -----------------------------------------------------------------------------
+# Scan chains in leaf order
+# -----------------------------------------------------------------------------
+if {$scan_leaf_order} {
+  source [file dirname [info script]]/scan_order.tcl
+}
+
+# -----------------------------------------------------------------------------
 # cfg_clk latency matched to core_clk
 # -----------------------------------------------------------------------------
 # Paths between the clocks see both trees, so the shorter cfg_clk tree gets
@@ -153,7 +160,8 @@ report_clock_skew -hold
 # Timing repair
 # -----------------------------------------------------------------------------
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+report_hold_classes cts $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 detailed_placement
 check_placement -verbose

@@ -32,7 +32,8 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin * 1e-12 || $slew_faults >
   if {$setup_slack < 0} {
     repair_timing -setup -skip_pin_swap
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  report_hold_classes eco $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

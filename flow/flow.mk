@@ -12,7 +12,7 @@ LAYOUT_THREADS ?= 8
 PLACE_DENSITY  ?= 0.60
 PYTHON_EXE     ?= python3
 
-LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -41,7 +41,7 @@ $$($(1)_DONE): | $(2)
 	@start=$$$$SECONDS; \
 	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }; \
-	grep -h '^stage \|^floorplan:\|^scan_\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
+	grep -h '^stage \|^floorplan:\|^scan_\|^hold_classes\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
 	echo "layout: $(1) took $$$$((SECONDS - start)) s"
 	touch $$@
 

@@ -27,7 +27,8 @@ report_stage route_global_before_repair
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+report_hold_classes route_global $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -82,6 +82,7 @@ set scan_flop_to          SDFH
 set scan_balance_pct      10
 set scan_leaf_fanout      32
 set scan_branch_fanout    16
+set scan_leaf_order       1
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

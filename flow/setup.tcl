@@ -103,3 +103,73 @@ proc report_stage {name} {
   puts "stage $name: hold wns [sta::format_time [sta::worst_slack_cmd min] 3]"
   puts "stage $name: instances [llength [get_cells *]]"
 }
+
+# -----------------------------------------------------------------------------
+# Hold endpoints under a margin, by cause
+# -----------------------------------------------------------------------------
+# Counted at FF before each hold repair: scan inputs of chain neighbours on
+# one clock leaf or on two, the scan enable, functional register inputs,
+# SRAM inputs and ports. Skew is capture minus launch clock arrival.
+proc clock_arrival {pin} {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set clock_pin [get_pins -quiet $cell/CLK]
+  if {[llength $clock_pin] == 0} {
+    set clock_pin [get_pins -quiet $cell/clk]
+  }
+  return [get_property $clock_pin arrival_min_rise]
+}
+
+proc clock_leaf {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc report_hold_classes {stage margin {corner fast}} {
+  set classes {scan_same_leaf scan_other_leaf scan_enable functional sram_input input_port output_port}
+  foreach class $classes {
+    set count($class) 0
+    set worst($class) 1e9
+    set skews($class) {}
+  }
+  set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  foreach path $paths {
+    set endpoint   [get_property $path endpoint]
+    set startpoint [get_property $path startpoint]
+    set end_name   [get_full_name $endpoint]
+    set start_name [get_full_name $startpoint]
+    set skew       ""
+    if {[get_ports -quiet $end_name] ne ""} {
+      set class output_port
+    } elseif {$start_name eq "scan_en"} {
+      set class scan_enable
+    } elseif {[get_ports -quiet $start_name] ne ""} {
+      set class input_port
+    } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getMaster] isBlock]} {
+      set class sram_input
+    } elseif {[string match */SI $end_name]} {
+      set class [expr {[clock_leaf $startpoint] eq [clock_leaf $endpoint] ? "scan_same_leaf" : "scan_other_leaf"}]
+      set skew [expr {[clock_arrival $endpoint] - [clock_arrival $startpoint]}]
+    } else {
+      set class functional
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $startpoint]] getMaster] isBlock]} {
+        set skew [expr {[clock_arrival $endpoint] - [clock_arrival $startpoint]}]
+      }
+    }
+    incr count($class)
+    set worst($class) [expr {min($worst($class), [get_property $path slack])}]
+    if {$skew ne ""} {
+      lappend skews($class) $skew
+    }
+  }
+  puts [format "hold_classes %s: %d endpoints under %s ps at the %s corner" $stage [llength $paths] $margin $corner]
+  foreach class $classes {
+    set mean_skew -
+    if {[llength $skews($class)] > 0} {
+      set mean_skew [format %.1f [expr {[tcl::mathop::+ {*}$skews($class)] / [llength $skews($class)]}]]
+    }
+    set worst_slack [expr {$count($class) > 0 ? [format %.1f $worst($class)] : "-"}]
+    puts [format "hold_classes %s: %-16s %6d  worst %7s  mean skew %6s" $stage $class $count($class) $worst_slack $mean_skew]
+  }
+}
+

@@ -52,13 +52,14 @@ proc report_mix {label} {
 }
 
 # Swaps keep the setup slack that the routed design had, up to a margin for
-# sign-off's own extraction, and all hold slack.
+# sign-off's own extraction, and the hold slack up to the ECO's margin.
 proc timing_met {} {
-  global setup_keep
-  return [expr {[sta::worst_slack_cmd max] >= $setup_keep && [sta::worst_slack_cmd min] >= 0}]
+  global setup_keep hold_keep
+  return [expr {[sta::worst_slack_cmd max] >= $setup_keep && [sta::worst_slack_cmd min] >= $hold_keep}]
 }
 
 set setup_keep [expr {min([sta::worst_slack_cmd max], $vt_setup_margin * 1e-12)}]
+set hold_keep  [expr {min([sta::worst_slack_cmd min], $eco_hold_margin * 1e-12)}]
 
 report_mix before
 if {![timing_met]} {
@@ -89,8 +90,13 @@ proc recover {from to} {
     set inst [sta::sta_to_db_inst $cell]
     set name [[$inst getMaster] getName]
 
-    # The clock trees keep their cells, so that skew stays as built.
+    # The clock trees keep their cells, so that skew stays as built. The SRAM
+    # clock buffers and the cfg_clk delay chain are found by their clock nets.
     if {[string match ICG* $name] || [regexp {^clk(buf|load|net)} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
       continue
     }
     if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" target]} {
