@@ -37,6 +37,10 @@ SIGNOFF_JOBS   := 8
 SIGNOFF_OUT    := build/signoff
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 
+# A whole run with SIGNOFF_RECORD=--record writes runs/signoff.csv, which the
+# record check of later runs compares against.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff-bench
 signoff-bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench
@@ -187,7 +191,7 @@ signoff: tools-check
 	$(MAKE) $(FINAL_DONE)
 	$(MAKE) equiv-synth
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || status=1; \
 	done; \
