@@ -59,22 +59,6 @@ module solve_record #(
     end
   end
 
-`ifndef SYNTHESIS
-  // Checks start at the synchronized reset, since a random start state may
-  // hold any value until the reset reaches this unit.
-  bit reset_seen;
-
-  initial begin
-    reset_seen = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // ---------------------------------------------------------------------------
   // Rounding stage, one per source
   // ---------------------------------------------------------------------------
@@ -198,6 +182,20 @@ module solve_record #(
 
 `ifndef SYNTHESIS
       // Program check
+      // It starts at the synchronized reset, since a random start state may
+      // hold any value until the reset reaches this unit.
+      bit reset_seen;
+
+      initial begin
+        reset_seen = 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          reset_seen <= 1'b1;
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
           assert ($countones(hit) <= 1)

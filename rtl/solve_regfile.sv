@@ -42,22 +42,6 @@ module solve_regfile #(
 
   logic [35:0] entry [CONTEXTS][ENTRIES];
 
-`ifndef SYNTHESIS
-  // Checks start at the synchronized reset, since a random start state may
-  // hold any value until the reset reaches this unit.
-  bit reset_seen;
-
-  initial begin
-    reset_seen = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
@@ -110,6 +94,20 @@ module solve_regfile #(
 
 `ifndef SYNTHESIS
       // Program check
+      // It starts at the synchronized reset, since a random start state may
+      // hold any value until the reset reaches this unit.
+      bit reset_seen;
+
+      initial begin
+        reset_seen = 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          reset_seen <= 1'b1;
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
           assert ($countones({lane_hit, isqrt_hit, load_hit}) <= 1)
