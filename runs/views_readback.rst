@@ -1,6 +1,6 @@
 ..
    views_readback.rst
-   Hand-off views of the final layout, read back by hand
+   Hand-off views of R2's final layout, read back by hand
 
 =============================================
 Hand-off views of the final layout: read back
@@ -14,29 +14,28 @@ each hand-off view, what was read back from it, and what was not checked.
 Run
 ===
 
-The views were built by ``make views`` on the final database of the flow
-build of commit cd7e9f9 (``git rev-parse HEAD`` when the views were built
-and read). The build was started at 6c080a7, and cd7e9f9 changed only the
-CI script and tools/, none of the synthesis or layout inputs. Uncommitted
-edits in the working tree at the time added a scan setting to
-``flow/settings.tcl`` and a file to the layout inputs of ``flow/flow.mk``,
-which the views sessions do not use. The final stage reported setup WNS
-19.331 ps at SS and hold WNS 9.860 ps at FF, with 784,091 instances.
+The views were built by ``make views`` on the final database of sign-off run
+R2, a clean clone of commit 07810c3 whose flow holds the scan chains
+restitched leaf by leaf, hold repair without padding and Vt recovery that
+keeps the hold margin (*Layout runs L7 to L10: hold repair by cause*). R2's
+final stage reported setup WNS 15.558 ps at SS and hold WNS 10.070 ps at FF,
+with 793,265 instances.
 
-The make files of the checkout named the final stage's stamp by another hash
-than the build had used, so make would have redone every layout stage. The
-views were therefore built against the existing stamp, with nothing written
-into the build folder::
+The views were built in R2's clone while its sign-off ran, with the views
+folder outside its build folder::
 
-    make views VIEWS_DIR=/var/cache/lielupe_ce/work/views \
-      FINAL_DONE=build/lielupe_ce/layout/final.done.5994324cb2c3...
+    make views VIEWS_DIR=/var/cache/lielupe_ce/work/views_r2
 
-The views stage ran eleven sessions of ``flow/views.tcl`` with 4 threads in
-119 s, and a second call found the stamp and did nothing. The first build of
-the views gave SDC views that could not be read at FF (see `SDC views`_). The
-figures below are from the views built with the script as committed in
-2b4dfcc. A rebuild after the views stage was made to clear the old views
-first gave the same checksum for every file.
+A dry run (``make -n``) first showed that make found every layout stamp of
+R2 and would run the views recipe alone. The views stage ran eleven sessions
+of ``flow/views.tcl`` with 4 threads in 84 s, and a second call found the
+stamp and did nothing. Apart from R2's own sign-off folder, no file in its
+build folder changed after the views were started.
+
+An earlier read-back on the final database of the flow build of commit
+cd7e9f9 (the flow of sign-off run R1) agreed with that database within
+0.8 ps on every figure compared. Its main figures are kept beside R2's in
+`Before and after`_.
 
 Views written
 =============
@@ -49,17 +48,17 @@ typical-only view. ``SHA256SUMS`` holds the checksum of each view.
 ==========================  ============  ==========================================
 File                        Bytes         Written by
 ==========================  ============  ==========================================
-lielupe_ce.gds              172,024,794   copy of the final stage's GDS
+lielupe_ce.gds              170,683,192   copy of the final stage's GDS
 lielupe_ce.lef              156,302       ``VIEW=abstract``
-lielupe_ce_func_ss.lib      1,900,580     ``VIEW=liberty VIEW_MODE=func VIEW_CORNER=slow``
-lielupe_ce_func_tt.lib      1,932,988     ``VIEW=liberty VIEW_MODE=func VIEW_CORNER=typical``
-lielupe_ce_func_ff.lib      1,918,259     ``VIEW=liberty VIEW_MODE=func VIEW_CORNER=fast``
-lielupe_ce_shift_ss.lib     1,900,583     ``VIEW=liberty VIEW_MODE=shift VIEW_CORNER=slow``
-lielupe_ce.v                12,466,432    ``VIEW=netlist``
-lielupe_ce_physical.v       59,472,079    ``VIEW=netlist``
-lielupe_ce_ss.spef          122,412,042   ``VIEW=spef VIEW_CORNER=slow``
-lielupe_ce_tt.spef          122,412,042   ``VIEW=spef VIEW_CORNER=typical``
-lielupe_ce_ff.spef          122,412,042   ``VIEW=spef VIEW_CORNER=fast``
+lielupe_ce_func_ss.lib      1,919,707     ``VIEW=liberty VIEW_MODE=func VIEW_CORNER=slow``
+lielupe_ce_func_tt.lib      1,951,506     ``VIEW=liberty VIEW_MODE=func VIEW_CORNER=typical``
+lielupe_ce_func_ff.lib      1,937,023     ``VIEW=liberty VIEW_MODE=func VIEW_CORNER=fast``
+lielupe_ce_shift_ss.lib     1,919,707     ``VIEW=liberty VIEW_MODE=shift VIEW_CORNER=slow``
+lielupe_ce.v                11,996,857    ``VIEW=netlist``
+lielupe_ce_physical.v       59,782,107    ``VIEW=netlist``
+lielupe_ce_ss.spef          120,172,883   ``VIEW=spef VIEW_CORNER=slow``
+lielupe_ce_tt.spef          120,172,883   ``VIEW=spef VIEW_CORNER=typical``
+lielupe_ce_ff.spef          120,172,883   ``VIEW=spef VIEW_CORNER=fast``
 lielupe_ce_func.sdc         320,382       ``VIEW=sdc VIEW_MODE=func``
 lielupe_ce_shift.sdc        320,960       ``VIEW=sdc VIEW_MODE=shift``
 ==========================  ============  ==========================================
@@ -69,10 +68,15 @@ comment record, so its header is the entry in ``SHA256SUMS``. The three SPEF
 files carry the same parasitics, because the kit's extraction rules hold one
 RC corner, and the final stage reads the same file at every corner.
 
+Against the views of build cd7e9f9, the LEF and both SDC views have the same
+checksum. The pins, the grid and the outline did not move, and the SDC views
+name the same reference register (``u_front_end.u_cov_unit.error[11]``).
+Every other view changed.
+
 LEF abstract against the final DEF
 ==================================
 
-The abstract was parsed beside the final DEF (``lielupe_ce.def`` of the
+The abstract was parsed beside R2's final DEF (``lielupe_ce.def`` of the
 final stage), and every signal pin was compared by layer and rectangle. The
 results are given in the table below.
 
@@ -85,7 +89,7 @@ Signal pins, same layer and shape  722                       722, none differs
 West, M4 and M6                    131 and 148               same
 East, M4 and M6                    152 and 148               same
 North, M5                          143                       same
-Supply pins on M9                  VDD 9, VSS 10 straps      special nets on M9
+Supply pins on M9                  VDD 9, VSS 10 straps      VDD 9, VSS 10 shapes
 Obstructions                       M1 to M9                  not applicable
 =================================  ========================  ========================
 
@@ -121,78 +125,86 @@ Timing models in OpenSTA
 Each model was read by ``sta`` into a wrapper that instantiates the block
 once with every port wired to a top port. Each read without error and gave
 one cell ``lielupe_ce`` with 737 pins (the 722 signal pins and the 15 buses
-that group them). The SS model holds 351 setup and 349 hold checks, one of
+that group them). Every model holds 351 setup and 349 hold checks, one of
 each for every input with a budget, and two clock-to-output arcs, late and
 early, for every one of the 346 outputs. The two clocks, scan_en and the 22
 AXI4-Lite inputs that no register reads have no check, and the two resets
-have a setup check only. ``report_lib_cell`` crashed ``sta`` (exit
-139) on each of the four models after printing the pins, so the counts above
-come from ``get_lib_pins`` and a count of the timing groups in the files.
+have a setup check only. ``report_lib_cell`` still crashes ``sta`` (exit
+139) after printing the pins, so the counts come from ``get_lib_pins`` and a
+count of the timing groups in the files.
 
 The SS model was set beside the timer on the full database. Both were timed
 with the same plain constraints (clocks on their ports, 410 ps at the DMRS
 inputs and 460 ps at the equalizer outputs referred to the clock port, 4 fF
 loads, propagated clocks, no driving cell), once in ``sta`` on the model and
-once in ``openroad`` on the final DEF with ``lielupe_ce_ss.spef``. The
-router's own timer on ``final.odb`` gave the same figures to within 0.2 ps.
-The table below gives the results in ps.
+once in ``openroad`` on R2's final DEF with ``lielupe_ce_ss.spef``. The
+router's own timer on ``final.odb`` gave the same figures within 0.2 ps. The
+table below gives the results in ps. eq_rsp_data[43] is the latest output of
+R2 at SS, and eq_rsp_data[112], the latest of build cd7e9f9, is kept beside
+it.
 
 =======================================  ============  ==================  ===========
 Figure at SS                             Model         Model, 5% OCV       Final DEF
 =======================================  ============  ==================  ===========
-dmrs_data[0] setup slack                 624.18        624.18              624.25
-dmrs_data[0] setup at the pin            -47.18        -47.18              -47.25
-worst DMRS setup slack (dmrs_sos)        471.41        471.41              471.43
-worst DMRS hold slack (dmrs_data[32])    -154.88       -154.88             -155.01
-eq_rsp_data[112] clock-to-output, late   531.61        558.19              557.48
-eq_rsp_data[0] clock-to-output, late     432.87        454.52              454.11
-eq_rsp_valid clock-to-output, early      380.79        361.75              361.84
+dmrs_data[0] setup slack                 647.22        647.22              647.31
+dmrs_data[0] setup at the pin            -70.22        -70.22              -70.31
+worst DMRS setup slack (dmrs_valid)      471.82        471.82              471.91
+worst DMRS hold slack (dmrs_data[102])   -168.57       -168.57             -168.71
+eq_rsp_data[43] clock-to-output, late    523.06        549.21              548.76
+eq_rsp_data[112] clock-to-output, late   522.37        548.49              547.88
+eq_rsp_data[0] clock-to-output, late     432.50        454.13              453.81
+eq_rsp_valid clock-to-output, early      378.51        359.58              359.65
 =======================================  ============  ==================  ===========
 
 The setup and hold checks of the model carry the block's OCV derates and
 agree with the full database within 0.2 ps. The clock-to-output arcs do
-not: they hold the delays without derate, 5% below the late and 5% above the
+not. They hold the delays without derate, 5% below the late and 5% above the
 early figure of the full database. With the chip's own ``set_timing_derate
 -cell_delay`` of 1.05 late and 0.95 early applied to the model, as the
-block's sign-off applies it to every cell, they agree within 0.8 ps, and the
+block's sign-off applies it to every cell, they agree within 0.7 ps, and the
 checks do not change. The integration notes ask the chip to derate the
 block's arcs in this way.
 
-The negative hold slack and the late output come from the plain constraints,
-which refer the port delays to the clock port and not to the mean clock
-arrival of the specification's budgets, so they stand for no miss. With the
-mode's own SDC on the final DEF, which refers them to the register nearest
-the mean (240.34 ps early and 288.23 ps late at SS), the same paths read as
-below.
+The negative hold slack and the late outputs come from the plain
+constraints, which refer the port delays to the clock port and not to the
+mean clock arrival of the specification's budgets, so they stand for no
+miss. With the mode's own SDC on the final DEF, which refers them to the
+register nearest the mean (``u_front_end.u_tracker.job[771]``, 241.15 ps
+early and 286.73 ps late at SS), the same paths read as below.
 
 .. code-block:: text
 
-   dmrs_sos -> u_front_end.u_dmrs_in.u_cfg_gate.u_icg/ENA       setup slack  188.54
-   dmrs_data[0] -> u_front_end.u_dmrs_in.port_data[0]           setup slack  341.91
-   dmrs_data[32] -> u_front_end.u_dmrs_in.port_data[32]         hold slack    73.62
-   u_weight_buffer.eq_rsp_data[112] -> eq_rsp_data[112]         setup slack  241.19, arrival 574.04
-   u_weight_buffer.eq_rsp_valid -> eq_rsp_valid                 hold slack   125.90
+   dmrs_sos -> u_front_end.u_dmrs_in.u_cfg_gate.u_icg/ENA       setup slack  185.35
+   dmrs_data[0] -> u_front_end.u_dmrs_in.port_data[0]           setup slack  366.11
+   dmrs_data[102] -> u_front_end.u_dmrs_in.port_data[102]       hold slack    61.28
+   u_weight_buffer.eq_rsp_data[43] -> eq_rsp_data[43]           setup slack  248.45, arrival 565.28
+   u_weight_buffer.eq_rsp_data[112] -> eq_rsp_data[112]         setup slack  249.34, arrival 564.40
+   u_weight_buffer.eq_rsp_valid -> eq_rsp_valid                 hold slack   122.87
 
-The late clock-to-output of eq_rsp_data[112] is 16.56 ps longer there than
-under the plain constraints, because the mode's SDC puts a BUFx2 driving
-cell on core_clk. That is the share of the driving cell that the models are
-written without.
+The late clock-to-output of eq_rsp_data[43] and eq_rsp_data[112] is 16.52 ps
+longer there than under the plain constraints, because the mode's SDC puts a
+BUFx2 driving cell on core_clk. That is the share of the driving cell that
+the models are written without.
 
-The same comparison at FF gave 628.15 against 628.07 for the setup slack of
-dmrs_data[0], -112.08 against -112.01 for the hold slack of dmrs_data[32],
-244.58 (232.93 without derate) against 244.44 for the late clock-to-output of
-eq_rsp_data[0], and 202.13 (212.77 without derate) against 202.10 for the
+The same comparison at FF gave 636.87 against 636.79 for the setup slack of
+dmrs_data[0], -117.64 against -117.56 for the hold slack of dmrs_data[32],
+244.41 (232.78 without derate) against 244.27 for the late clock-to-output of
+eq_rsp_data[0], and 201.04 (211.63 without derate) against 201.03 for the
 early clock-to-output of eq_rsp_valid. The FF model therefore holds the fast
 corner's own clock-to-output, not the slow one, which is what writing each
 corner in a session of its own is for. At TT the model with the same derate
 was set beside the router's timer on ``final.odb`` only. They agreed within
-0.6 ps, with 388.43 against 387.82 for the late clock-to-output of
-eq_rsp_data[112] and -128.19 in both for the hold slack of dmrs_data[32].
+0.6 ps, with 381.80 against 381.45 for the late clock-to-output of
+eq_rsp_data[112] and -135.16 in both for the hold slack of dmrs_data[32].
 
-The shift model at SS equals the func model at SS but for its name and the
-minimum period, which differ by less than 0.001 ps. Case analysis on scan_en
-removes no check of the SDFH flops in this timer, so both modes keep the
-checks at D and SI, and the port timing does not depend on the period.
+The shift model at SS gives the same figure as the func model at SS on every
+port check and arc. The files differ in their name and in three values of
+core_clk, which are the minimum period (by less than 0.001 ps), the rising
+minimum pulse width at zero slew (103.24 against 103.11 ps) and the falling
+min_clock_tree_path at zero slew (277.68 against 277.15 ps). On build
+cd7e9f9 only the minimum periods differed. Case analysis on scan_en removes
+no check of the SDFH flops in this timer, so both modes keep the checks at D
+and SI, and the port timing does not depend on the period.
 
 Netlists, SPEF and SDC views
 ============================
@@ -203,16 +215,23 @@ results are given in the table below.
 ==========================  =========  ===========  ======  =====  ======
 Netlist                     Instances  Logic cells  SRAMs   Taps   Fill
 ==========================  =========  ===========  ======  =====  ======
-lielupe_ce.v                90,833     90,825       8       0      0
-lielupe_ce_physical.v       784,091    90,825       8       6,974  686,284
-final DEF, COMPONENTS       784,091
+lielupe_ce.v                84,882     84,874       8       0      0
+lielupe_ce_physical.v       793,265    84,874       8       6,974  701,409
+final DEF, COMPONENTS       793,265
 ==========================  =========  ===========  ======  =====  ======
 
 The final stage places no decap, so the physical-only cells are taps and
 fill, of the masters FILLER and FILLERxp5 in all three flavours and
 TAPCELL_ASAP7_75t_R. The physical netlist also holds the supply connections.
-``sta`` linked it with the TT Liberty, all 784,091 instances, with one
-warning for each supply pin of the eight SRAMs, whose Liberty has none.
+``sta`` linked it with the TT Liberty, all 793,265 instances, with a black
+box for each of the seven physical-only masters and one warning for each
+supply pin of the eight SRAMs, whose Liberty has none.
+
+The sixteen scan chains were traced in ``lielupe_ce.v`` from each scan_in
+through every buffer and inverter to the next SI pin and on to scan_out.
+They hold all 18,200 scan flops, each once, with 1,204 to 1,207 flops in
+chains 0 to 14 and 128 in chain 15, as the stitching stage reported. Every
+chain holds the same flops as in build cd7e9f9, in a new order.
 
 ``sta`` linked ``lielupe_ce.v`` with the kit's Liberty of each corner, read
 the SDC view and the SPEF view of the corner, and reported the worst slack in
@@ -222,30 +241,25 @@ flow's own extraction does on the database.
 ======  ======  ==========  ========  ============================
 Mode    Corner  Setup WNS   Hold WNS  Final stage (router's timer)
 ======  ======  ==========  ========  ============================
-func    SS      19.71       34.45     setup 19.331
-func    FF      260.55      9.87      hold 9.860
-shift   SS      5,597.75    37.07
-shift   FF      5,793.61    9.87
+func    SS      16.64       29.21     setup 15.558
+func    TT      189.08      17.37
+func    FF      264.72      9.59      hold 10.070
+shift   SS      5,631.52    30.69
+shift   FF      5,811.15    9.59
 ======  ======  ==========  ========  ============================
+
+OpenSTA reads 1.08 ps more setup slack at SS and 0.48 ps less hold slack at
+FF than the router's timer on the same database, where build cd7e9f9 gave
+0.38 ps and 0.01 ps. OpenSTA on the final DEF with ``constraints/func.sdc``
+gave the same 16.64 and 9.59 ps, so the gap lies between the two timers and
+not in the views.
 
 SDC views
 ---------
 
-The first build of the SDC views failed to read at FF (``Error 115 ...
-library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found``), because
-``write_sdc`` names the first corner's library in every ``set_driving_cell``.
-The script now takes the library off those lines, and the cell is found by
-name at every corner. The table below gives the read of the func SDC view at
-FF before and after the fix.
-
-==============  ==========================================  =====================
-SDC view        sta at FF with lielupe_ce.v and FF SPEF      Setup / hold WNS (ps)
-==============  ==========================================  =====================
-Before the fix  Error 115 at line 1813, nothing timed        none
-After the fix   read without error                          260.55 / 9.87
-==============  ==========================================  =====================
-
-The SDC views refer every port delay to one register chosen nearest the mean
+The SDC views read without error at every corner, so the fix that took the
+slow library's name off their ``set_driving_cell`` lines (commit 2b4dfcc)
+holds. They refer every port delay to one register chosen nearest the mean
 clock arrival at all three corners, where the mode's own SDC finds that
 register at run time.
 
@@ -255,16 +269,16 @@ Port slack in the two timers
 The worst slack of each interface against the specification's budgets was
 read with ``constraints/func.sdc`` in OpenSTA on the final DEF and in the
 router's timer on ``final.odb``. The integration notes give both. The inputs
-agree within 3.5 ps, but the outputs read up to 33.5 ps lower at SS setup and
-21.4 ps lower at FF hold in the router's timer, as the lines below show for
-eq_rsp_data[112] at SS.
+agree within 5.9 ps, but the outputs read up to 32.9 ps lower at SS setup
+and 22.6 ps lower at FF hold in the router's timer, as the lines below show
+for eq_rsp_data[43] at SS.
 
 .. code-block:: text
 
-   OpenSTA       -460.00  815.23   output external delay    (reference late arrival 288.23)
-                  241.19   slack (MET)
-   router        reference u_solve_engine.g_lane[0].u_lane.control_result[6]$_DFF_P_/CLK at 244.13
-                  207.73   slack (MET)
+   OpenSTA       -460.00  813.73   output external delay    (reference late arrival 286.73)
+                  248.45   slack (MET)
+   router        reference u_solve_engine.g_lane[0].u_lane.control_result[6]$_DFF_P_/CLK at 243.22
+                  215.59   slack (MET)
 
 The two choose different registers near the mean, and for an output OpenSTA
 takes the reference register's late arrival at setup and its early arrival
@@ -272,6 +286,36 @@ at hold, the optimistic side of each. Sign-off times the same SDC in
 OpenSTA, so it reads the output slack the first way. This was found by
 reading and is not mended here, because the constraints and the sign-off
 helper are not part of the views.
+
+Before and after
+================
+
+The table below sets the figures of this read-back beside those of the
+earlier one on build cd7e9f9, in ps where no unit is given.
+
+==========================================  ===============  ===============
+Figure                                      cd7e9f9          R2
+==========================================  ===============  ===============
+Final stage setup WNS, SS                   19.331           15.558
+Final stage hold WNS, FF                    9.860            10.070
+Logic cells in lielupe_ce.v                 90,825           84,874
+Instances with taps and fill                784,091          793,265
+Latest equalizer output, SS model, 5% OCV   558.19 ([112])   549.21 ([43])
+Same, final DEF                             557.48           548.76
+Worst DMRS hold slack, SS, plain, DEF       -155.01          -168.71
+Reference register late arrival, SS         288.23           286.73
+Largest model gap with derate (SS, FF)      0.8              0.7
+Output slack gap between timers, setup      33.5             32.9
+Output slack gap between timers, hold       21.4             22.6
+==========================================  ===============  ===============
+
+The hold repair of R2's flow inserts fewer buffers (*Layout runs L7 to L10:
+hold repair by cause*), which accounts for the 5,951 fewer logic cells. It
+also pads no input that already meets the hold margin, so the worst DMRS
+hold slack under the plain constraints fell by about 14 ps. Under the mode's
+own SDC the DMRS inputs keep 61.28 ps of hold slack at SS and 17.72 ps at
+FF. Every agreement between a view and the database held as on build
+cd7e9f9.
 
 Not checked
 ===========
@@ -290,5 +334,6 @@ The following were not checked, or were checked only in part.
 * Every model and figure that touches an SRAM rests on the typical-only view
   of fakeram_256x128, so the SS and FF figures are estimates there.
 * The views were compared with OpenSTA and the router's timer only, not with
-  the sign-off command's timing of this database.
+  the sign-off command's timing of R2.
+* The scan chains were traced through the netlist view but not shifted here.
 * ``report_lib_cell`` crashing ``sta`` on the models was not followed up.
