@@ -19,12 +19,11 @@ specified in *Lielupe-CE interface*, and the floorplan and budgets in
 *Lielupe-CE plan*. This document gives what the chip must provide and what
 it can rely on.
 
-Measured figures come from the final database of the flow build of commit
-cd7e9f9, called build cd7e9f9 below, as read back in *Hand-off views of the
-final layout: read back*. Figures of sign-off run R1 (commit 4fa7d12) are
-marked R1. Each table names its source in its last column or in the sentence
-that introduces it, so that the figures of the signed-off run can replace
-them row by row.
+Measured figures come from the final database of sign-off run R2, a clean
+checkout of commit 07810c3, as read back in *Hand-off views of the final
+layout: read back*, and from R2's sign-off report. Figures of the earlier
+sign-off run R1 (commit 4fa7d12) are marked R1. Each table names its source
+in its last column or in the sentence that introduces it.
 
 Outline and pins
 ================
@@ -39,10 +38,10 @@ below holds for orientation R0. The outline is given in the table below.
 =================  ==========================  ==============
 Item               Value                       Source
 =================  ==========================  ==============
-Die                204.12 x 233.01 um          build cd7e9f9
-Core               199.80 x 228.69 um          build cd7e9f9
-Core offset        2.16 um on every side       build cd7e9f9
-Aspect ratio       1.145 (core)                build cd7e9f9
+Die                204.12 x 233.01 um          R2
+Core               199.80 x 228.69 um          R2
+Core offset        2.16 um on every side       R2
+Aspect ratio       1.145 (core)                R2
 =================  ==========================  ==============
 
 The eight SRAMs stand in one row along the south edge of the core, 84 um
@@ -52,8 +51,8 @@ Pin map
 -------
 
 Every signal pin is a rectangle that touches the die edge, on the layer
-given in the table below. Positions are the pin centres, measured along the
-edge from the origin. The south edge has no pin.
+given in the table below, as R2's abstract places it. Positions are the pin
+centres, measured along the edge from the origin. The south edge has no pin.
 
 =====  ===================  ====  =====  ====================  ===========  ================
 Edge   Group                Pins  Layer  Span (um)             Least pitch  Pin shape (um)
@@ -85,7 +84,7 @@ Supply pins
 
 The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide, running
 from y = 2.151 to 230.859 um. The chip's grid connects to them from above.
-Their positions are given in the table below.
+Their positions in R2's abstract are given in the table below.
 
 =====  ======  ==========================================
 Net    Straps  Left edge of each strap (um)
@@ -152,31 +151,31 @@ Insertion delay and skew
 ------------------------
 
 The insertion delay from each clock pin to the block's registers is given in
-the table below, in ps, as ``scripts/clock_report.tcl`` measures it on build
-cd7e9f9 with the final extraction (late arrivals, one corner a session). Skew
-is the spread over all registers of the clock, and the last column gives the
-port register farthest from the mean.
+the table below, in ps, as ``scripts/clock_report.tcl`` measures it on R2's
+final database with its final extraction (late arrivals, one corner a
+session). Skew is the spread over all registers of the clock, and the last
+column gives the port register farthest from the mean.
 
 ======  ===========================  =====  ===========================  =====  =====================
 Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
 ======  ===========================  =====  ===========================  =====  =====================
-SS      269.0 / 287.3 / 306.5        37.5   304.0 / 304.8 / 305.5        1.5    +17.3 (core_clk)
-TT      198.2 / 209.6 / 223.6        25.4   212.1 / 213.0 / 213.6        1.5    -11.2 (core_clk)
-FF      155.9 / 166.3 / 178.3        22.5   159.5 / 160.4 / 161.1        1.6    +9.8 (core_clk)
+SS      268.1 / 286.9 / 307.2        39.1   303.1 / 304.0 / 304.7        1.6    -17.6 (core_clk)
+TT      198.3 / 209.2 / 222.9        24.6   211.4 / 212.4 / 213.1        1.6    -10.8 (core_clk)
+FF      155.9 / 166.0 / 176.9        21.0   159.0 / 160.1 / 160.7        1.7    -9.3 (core_clk)
 ======  ===========================  =====  ===========================  =====  =====================
 
 The timing models carry the clock tree as min_clock_tree_path and
 max_clock_tree_path arcs. Their rising values at zero input slew are given in
-the table below, in ps, from the models of build cd7e9f9. The chip's tree
+the table below, in ps, from R2's models. The chip's tree
 must allow for this insertion when it balances the block's clock pins
 against the registers that talk to the block.
 
 ======  =====================  =====================
 Corner  core_clk min / max     cfg_clk min / max
 ======  =====================  =====================
-SS      227.59 / 276.10        272.64 / 282.10
-TT      168.76 / 202.52        191.47 / 198.11
-FF      134.63 / 162.67        144.67 / 149.62
+SS      226.59 / 276.86        271.78 / 281.31
+TT      169.42 / 201.87        190.86 / 197.57
+FF      134.67 / 161.33        144.23 / 149.24
 ======  =====================  =====================
 
 Resets
@@ -241,38 +240,38 @@ Measured against the budgets
 
 The worst slack of each interface against these budgets, in func mode, is
 given in the table below in ps. The first figure of each pair is OpenSTA's
-on the final DEF with the final extraction, the second the router's own
-timer on the final database. Both read ``constraints/func.sdc`` of build
-cd7e9f9.
+on R2's final DEF with its final extraction, the second the router's own
+timer on R2's final database. Both read ``constraints/func.sdc`` of commit
+07810c3.
 
 ==================  ===============  ===============  =============
 Interface           Setup, SS        Hold, FF         Source
 ==================  ===============  ===============  =============
-DMRS input          188.5 / 185.7    25.2 / 22.8      build cd7e9f9
-dmrs_ready          338.4 / 305.1    85.9 / 72.6      build cd7e9f9
-pt_in               199.9 / 197.0    13.7 / 11.3      build cd7e9f9
-pt_out              161.2 / 127.8    62.6 / 46.8      build cd7e9f9
-Equalizer inputs    29.2 / 25.7      26.0 / 23.5      build cd7e9f9
-Equalizer outputs   241.2 / 207.7    57.7 / 41.9      build cd7e9f9
-AXI4-Lite inputs    511.5 / 511.4    13.4 / 12.9      build cd7e9f9
-AXI4-Lite outputs   670.6 / 664.9    54.4 / 51.7      build cd7e9f9
-scan_in             260.3 / 257.5    40.4 / 38.1      build cd7e9f9
-scan_out            176.5 / 148.3    60.6 / 39.2      build cd7e9f9
-Resets              960.2 / 960.2    not timed        build cd7e9f9
+DMRS input          185.3 / 182.2    17.7 / 16.6      R2
+dmrs_ready          329.6 / 296.9    90.3 / 75.7      R2
+pt_in               226.9 / 223.8    12.4 / 11.3      R2
+pt_out              173.9 / 141.1    65.4 / 48.3      R2
+Equalizer inputs    39.6 / 33.7      15.9 / 14.6      R2
+Equalizer outputs   248.5 / 215.6    57.5 / 40.4      R2
+AXI4-Lite inputs    545.4 / 545.1    11.0 / 10.6      R2
+AXI4-Lite outputs   671.5 / 666.0    54.3 / 51.5      R2
+scan_in             284.7 / 281.6    29.6 / 28.6      R2
+scan_out            195.4 / 162.6    59.8 / 37.2      R2
+Resets              960.2 / 960.3    not timed        R2
 ==================  ===============  ===============  =============
 
 The two timers refer the port delays to different registers near the mean.
 For an output, OpenSTA also takes that register's late arrival at setup and
 its early arrival at hold, which is the optimistic side of each, and the
 router's timer takes the other side. The output slacks therefore read up to
-34 ps lower at setup and 22 ps lower at hold in the router's timer. Sign-off
-runs OpenSTA.
+33 ps lower at setup and 23 ps lower at hold in the router's timer, and the
+inputs up to 6 ps lower. Sign-off runs OpenSTA.
 
 At the pins, from the timing models
 -----------------------------------
 
 The table below gives the worst figure of each interface at the block's pins
-in ps, from the func models of build cd7e9f9, read in OpenSTA with propagated
+in ps, from R2's func models, read in OpenSTA with propagated
 clocks, zero input slew and 4 fF on every output. Setup and hold are referred
 to the clock edge at the block's clock pin, and clock-to-output runs from
 that edge to the output pin, with the chip's 5% on-chip variation applied to
@@ -281,20 +280,20 @@ the model's delay arcs (see `Using the timing models`_).
 ==================  ===================  =========  =========  =========
 Interface           Figure               SS         TT         FF
 ==================  ===================  =========  =========  =========
-DMRS input          setup / hold         106 / 147  54 / 120   27 / 104
-pt_in               setup / hold         -22 / 177  -35 / 140  -40 / 121
-Equalizer inputs    setup / hold         216 / 164  145 / 123  110 / 104
-AXI4-Lite inputs    setup / hold         69 / 214   34 / 156   17 / 119
-scan_in             setup / hold         20 / 180   -6 / 130   -21 / 106
-dmrs_ready          clock-to-output      432 - 510  304 - 353  230 - 265
-pt_out              clock-to-output      374 - 588  267 - 415  207 - 317
-Equalizer outputs   clock-to-output      362 - 558  260 - 388  202 - 292
-AXI4-Lite outputs   clock-to-output      389 - 510  269 - 347  200 - 254
-scan_out            clock-to-output      396 - 575  278 - 407  207 - 312
+DMRS input          setup / hold         105 / 161  55 / 129   28 / 111
+pt_in               setup / hold         -53 / 186  -58 / 147  -57 / 126
+Equalizer inputs    setup / hold         210 / 178  139 / 136  105 / 113
+AXI4-Lite inputs    setup / hold         36 / 224   12 / 160   -1 / 121
+scan_in             setup / hold         20 / 195   -1 / 141   -16 / 116
+dmrs_ready          clock-to-output      433 - 518  307 - 358  234 - 269
+pt_out              clock-to-output      378 - 573  270 - 405  209 - 311
+Equalizer outputs   clock-to-output      360 - 549  258 - 382  201 - 287
+AXI4-Lite outputs   clock-to-output      389 - 508  269 - 345  200 - 253
+scan_out            clock-to-output      390 - 554  274 - 396  206 - 306
 ==================  ===================  =========  =========  =========
 
 Each clock-to-output entry gives the least early and the largest late figure
-of the interface. The shift model at SS holds the same figures as the func
+of the interface. R2's shift model at SS gives the same figures as its func
 model at SS.
 
 Using the timing models
@@ -302,16 +301,17 @@ Using the timing models
 
 Each corner's model was written in a session with only that corner loaded,
 so the FF model holds the fast clock-to-output, and from the mode's SDC
-without its driving cells. On build cd7e9f9 the port's driving cell moved the
-late clock-to-output of eq_rsp_data[112] by 16.6 ps, from 557.5 to 574.0 ps,
-so the chip adds its own drivers when it times the block. The models' setup
+without its driving cells. On R2 the port's driving cell moved the late
+clock-to-output of eq_rsp_data[43], the latest output at SS, by 16.5 ps,
+from 548.8 to 565.3 ps, so the chip adds its own drivers when it times the
+block. The models' setup
 and hold checks include the block's on-chip variation. Their delay arcs do
 not, and the chip must apply its own ``set_timing_derate -cell_delay`` (the
 block's sign-off uses 1.05 late and 0.95 early) to them as to any cell. So
-read, the SS and FF models agree with the full database within 0.8 ps on the
-paths compared. The figures hold for propagated clocks. With an ideal clock
-OpenSTA also takes the model's clock tree delay off its checks (227.6 ps at
-SS for dmrs_sos).
+read, R2's SS and FF models agree with its full database within 0.7 ps on
+the paths compared. The figures hold for propagated clocks. With an ideal
+clock OpenSTA also takes the model's clock tree delay off its checks
+(226.6 ps at SS for dmrs_sos on R2's model).
 
 DMRS input and pass-through bus
 ===============================
@@ -394,15 +394,17 @@ Chains
 ------
 
 The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0],
-stitched by location. Their lengths in build cd7e9f9, from the stitching
-stage's report, are given in the table below.
+stitched by location and reordered by clock leaf after the clock tree is
+built. The reorder keeps each chain's flops. Their lengths, traced in R2's
+final netlist from each scan_in to its scan_out, are given in the table
+below. The chains hold all 18,200 flops of the block, each once.
 
-=========  ========  ===========  ==============
+=========  ========  ===========  ======
 Chains     Clock     Flops each   Source
-=========  ========  ===========  ==============
-0 to 14    core_clk  1,204-1,207  build cd7e9f9
-15         cfg_clk   128          build cd7e9f9
-=========  ========  ===========  ==============
+=========  ========  ===========  ======
+0 to 14    core_clk  1,204-1,207  R2
+15         cfg_clk   128          R2
+=========  ========  ===========  ======
 
 In the shift mode scan_en is 1 and both clocks run at 100 MHz. Every flop is
 an SDFH scan flop, whose QN output inverts the data along the chain, and the
@@ -414,8 +416,8 @@ scan_en timing
 --------------
 
 Both signed-off modes hold scan_en constant, so the models carry no arc for
-it and sign-off does not time its changes. The router's timer on build
-cd7e9f9, with the shift SDC less its case analysis and the change referred
+it and sign-off does not time its changes. The router's timer on R2's final
+database, with the shift SDC less its case analysis and the change referred
 to the clock edge at the pins, gives the needs in the table below, in ps. A
 tester that changes scan_en 4.0 ns after a clock edge meets both at SS and
 FF. TT was not timed.
@@ -423,8 +425,8 @@ FF. TT was not timed.
 ======  ===========================  ========================  ====================
 Corner  Settled before a clock edge  Held after a clock edge   Latest arrival at SE
 ======  ===========================  ========================  ====================
-SS      978                          220                       1,024
-FF      473                          129                       497
+SS      986                          195                       1,033
+FF      474                          120                       498
 ======  ===========================  ========================  ====================
 
 Estimates
