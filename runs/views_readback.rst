@@ -21,8 +21,8 @@ keeps the hold margin (*Layout runs L7 to L10: hold repair by cause*). R2's
 final stage reported setup WNS 15.558 ps at SS and hold WNS 10.070 ps at FF,
 with 793,265 instances.
 
-The views were built in R2's clone while its sign-off ran, with the views
-folder outside its build folder::
+The views were built in R2's clone once its final stage had ended, with the
+views folder outside its build folder::
 
     make views VIEWS_DIR=/var/cache/lielupe_ce/work/views_r2
 
@@ -254,6 +254,25 @@ FF than the router's timer on the same database, where build cd7e9f9 gave
 gave the same 16.64 and 9.59 ps, so the gap lies between the two timers and
 not in the views.
 
+R2's sign-off was stopped two minutes in, after its design check, and wrote
+no report. Sign-off run R3 (commit dc33cff) changed only simulation-only
+code, and its synthesized netlist, ``final.odb``, final DEF, final netlist
+and ``vt_recovery.spef`` have the checksums of R2's. Its GDS differs from
+R2's in the time stamps of its 248 library and structure records and in
+nothing else. The sign-off command timed that database with its own
+extraction, and the lines below compare it with the views.
+
+.. code-block:: text
+
+   sign-off, R3    setup/func/SS   23.30 ps   u_solve_engine.u_isqrt.write_context[1] to u_solve_engine.u_record.stage_value[48]
+   sign-off, R3    hold/func/FF     7.49 ps   u_weight_sram[2].u_sram.wdata_q[47] to u_weight_sram[2].u_sram.u_macro/wd_in[47]
+   views, sta      func SS setup   16.64 ps   func FF hold 9.59 ps
+
+The views' SPEF is the flow's extraction, not the sign-off command's, so a
+chip that times the block from the views reads 2.1 ps more hold slack at FF
+than the block's sign-off gave. The same gap stands in the record of L10
+(7.5 ps at sign-off against 10.1 ps in the flow).
+
 SDC views
 ---------
 
@@ -333,7 +352,9 @@ The following were not checked, or were checked only in part.
   the final DEF.
 * Every model and figure that touches an SRAM rests on the typical-only view
   of fakeram_256x128, so the SS and FF figures are estimates there.
-* The views were compared with OpenSTA and the router's timer only, not with
-  the sign-off command's timing of R2.
+* The views were compared path by path with OpenSTA and the router's timer
+  only. Against the sign-off command only the worst slacks of R3 were set
+  beside them, since R2's sign-off did not run.
 * The scan chains were traced through the netlist view but not shifted here.
+  R3's scan shift check shifted all sixteen on the same final netlist.
 * ``report_lib_cell`` crashing ``sta`` on the models was not followed up.
