@@ -19,11 +19,15 @@ specified in *Lielupe-CE interface*, and the floorplan and budgets in
 *Lielupe-CE plan*. This document gives what the chip must provide and what
 it can rely on.
 
-Measured figures come from the final database of sign-off run R2, a clean
-checkout of commit 07810c3, as read back in *Hand-off views of the final
-layout: read back*, and from R2's sign-off report. Figures of the earlier
-sign-off run R1 (commit 4fa7d12) are marked R1. Each table names its source
-in its last column or in the sentence that introduces it.
+Measured figures come from the final database of run R2, a clean checkout
+of commit 07810c3, as read back in *Hand-off views of the final layout: read
+back*. R2's sign-off was stopped before it ended, so the figures that only
+the sign-off command and the project's own checks give come from sign-off
+run R3 (commit dc33cff). R3 changed only simulation-only code, and its
+synthesized netlist, final database, final DEF, final netlist and
+extraction are byte for byte those of R2, with a GDS that differs only in
+its time stamps. Each table names its source in its last column or in the
+sentence that introduces it.
 
 Outline and pins
 ================
@@ -107,19 +111,32 @@ Static IR drop
 --------------
 
 The specification limits static IR drop to 3% per rail, with each SRAM
-counted at 3.5 mW while accessed, and R1 held the block within it. Sign-off
+counted at 3.5 mW while accessed, and R3 held the block within it. Sign-off
 feeds each supply net over its block pins, the M9 straps, so the share
 assumed at the block's pins is zero. The chip's own drop to the straps adds
 to the block's and must come out of the chip's share of the supply budget.
-If both levels share the specification's 3%, R1 leaves the chip the share in
+If both levels share the specification's 3%, R3 leaves the chip the share in
 the table below.
 
 =====  ===========  ===============  ======
 Rail   Block drop   Left to 3%       Source
 =====  ===========  ===============  ======
-VDD    1.68%        1.32%            R1
-VSS    1.46%        1.54%            R1
+VDD    1.69%        1.31%            R3
+VSS    1.43%        1.57%            R3
 =====  ===========  ===============  ======
+
+The supply must deliver the power in the table below, which R3's sign-off
+gives for the workload run of the testbench (test=workload) in func mode at
+TT. The SRAM figure is what the macro's typical Liberty view states, so the
+total is an estimate.
+
+======================  ========  ======
+Part                    Power     Source
+======================  ========  ======
+Whole block             73.5 mW   R3
+Eight SRAMs             50.2 mW   R3
+Leakage, whole block    1.10 mW   R3
+======================  ========  ======
 
 Clocks
 ======
@@ -153,8 +170,9 @@ Insertion delay and skew
 The insertion delay from each clock pin to the block's registers is given in
 the table below, in ps, as ``scripts/clock_report.tcl`` measures it on R2's
 final database with its final extraction (late arrivals, one corner a
-session). Skew is the spread over all registers of the clock, and the last
-column gives the port register farthest from the mean.
+session). R3's own clock report, a project check of its sign-off, gave every
+figure the same. Skew is the spread over all registers of the clock, and the
+last column gives the port register farthest from the mean.
 
 ======  ===========================  =====  ===========================  =====  =====================
 Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
@@ -332,8 +350,8 @@ configuration. Its first register stage stands in the column at the west end
 of the SRAM row and its second in the column at the east end, and it has no
 reset and no enable. The equalizer must account for these two cycles in its
 element timing. In the shift mode both stages are part of the scan chains,
-so pt_out carries scan data. The gate-level check on R1's netlist found
-pt_out equal to pt_in two cycles earlier in all 999 cycles checked.
+so pt_out carries scan data. The gate-level check on R3's final netlist
+found pt_out equal to pt_in two cycles earlier in all 999 cycles checked.
 
 Equalizer port and records
 ==========================
@@ -409,8 +427,8 @@ Chains     Clock     Flops each   Source
 In the shift mode scan_en is 1 and both clocks run at 100 MHz. Every flop is
 an SDFH scan flop, whose QN output inverts the data along the chain, and the
 pattern generator must take the inversion from the netlist. scan_en must be
-0 in the functional mode, and scan_out must not be used there. R1's netlist
-shifted all sixteen chains in the project's scan shift check.
+0 in the functional mode, and scan_out must not be used there. R3's final
+netlist shifted all sixteen chains in the project's scan shift check.
 
 scan_en timing
 --------------
@@ -437,7 +455,7 @@ of a path through an SRAM is an estimate. In the timing models these are the
 minimum period of each clock, which internal paths set, and any check or arc
 whose path touches an SRAM. The port paths in the tables above start or end
 at flip-flops of the block, and the worst of each interface passes through
-no SRAM. The power and IR-drop figures of R1 rest on the same view and are
+no SRAM. The power and IR-drop figures of R3 rest on the same view and are
 estimates too. The sign-off constraints give the SRAM's delays twice the
 on-chip variation of the standard cells to cover part of this.
 
