@@ -322,12 +322,11 @@ so the FF model holds the fast clock-to-output, and from the mode's SDC
 without its driving cells. On R2 the port's driving cell moved the late
 clock-to-output of eq_rsp_data[43], the latest output at SS, by 16.5 ps,
 from 548.8 to 565.3 ps, so the chip adds its own drivers when it times the
-block. The models' setup
-and hold checks include the block's on-chip variation. Their delay arcs do
-not, and the chip must apply its own ``set_timing_derate -cell_delay`` (the
-block's sign-off uses 1.05 late and 0.95 early) to them as to any cell. So
-read, R2's SS and FF models agree with its full database within 0.7 ps on
-the paths compared. The figures hold for propagated clocks. With an ideal
+block. The models' setup and hold checks include the block's on-chip
+variation. Their delay arcs do not, and the chip must apply its own
+``set_timing_derate -cell_delay`` (the block's sign-off uses 1.05 late and
+0.95 early) to them as to any cell. So read, R2's SS and FF models agree
+with its full database within 0.7 ps on the paths compared. The figures hold for propagated clocks. With an ideal
 clock OpenSTA also takes the model's clock tree delay off its checks
 (226.6 ps at SS for dmrs_sos on R2's model).
 
