@@ -269,3 +269,95 @@ A second reading of the fixed plan found the five cases in the table below.
      - Run. make -C tests/solve faults refuses the injected colliding
        inverse square roots (isqrt_multiply used twice), and the unit bench
        (make -C tests/solve sim, seed 1) passes on the two-thread unit.
+
+Reading of the landed design
+============================
+
+A reading of the landed design, after sign-off run R1, found the cases in
+the table below. Coverage names the run or test that passed on the current
+RTL and flow. R3 is the whole recorded sign-off run and R4 the release run,
+both recorded in *Sign-off runs R2 to R4*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-20
+     - The floorplan sized its core from the synthesized area, so any
+       change of the netlist after the freeze would have moved the outline.
+     - medium
+     - The settings hold the frozen core of 199.80 x 228.69 um as numbers.
+       The floorplan stage reports how far the netlist lies from the 53%
+       target, and the floorplan check holds the placed design to the frozen
+       core and a die of at most 47,563 um².
+     - Run. make floorplan-check passes, and its bad floorplan fails the
+       outline rule. The die_area_um2 goal passed in R3 and R4.
+   * - DR-21
+     - No whole sign-off had run on the mended configuration, and
+       runs/signoff.csv did not exist, so the record check failed.
+     - high
+     - make signoff takes SIGNOFF_RECORD=--record, and R3 was run that way
+       from a clean checkout. Its figures are in runs/signoff.csv, and the
+       pending row is gone.
+     - Run. R3 wrote the file, and R4 compared its figures with it.
+   * - DR-22
+     - Hold repair inserted 8,549 buffers, about one cell in eleven. Two
+       thirds of the endpoints that it found were scan inputs whose
+       neighbour hung on another clock leaf, and the repair also padded
+       endpoints that already met the margin (1,973 buffers on the routed
+       design for 12 endpoints under it).
+     - medium
+     - The chains are restitched leaf by leaf after the tree, and every hold
+       repair leaves endpoints that meet the margin alone.
+     - Run. Layout runs L7 to L10 give 2,454 hold buffers, and the timing
+       checks of R3 and R4 pass at every corner and mode.
+   * - DR-23
+     - Vt recovery accepted any swap that kept hold at 0 ps, and it swapped
+       the SRAM clock buffers, which made the SRAM clocks later. In L9 the
+       SRAM inputs of u_track_sram[1] came out of sign-off at 3.0 ps.
+     - medium
+     - Vt recovery keeps hold up to the ECO's margin of 10 ps and leaves
+       every cell that drives a clock net alone.
+     - Run. L10 keeps 10.1 ps in the flow after recovery, and R3
+       reads 7.5 ps.
+   * - DR-24
+     - Eight mutants survived the mutant check, five of them not analysed.
+     - medium
+     - test=saturation gained symbols that kill the output saturation flag
+       and the context match. The plan gives a latency limit of 192 cycles
+       for an RB that arrives at an idle block, which the bench checks. The
+       other five are analysed in the test plan as unreachable from the
+       ports.
+     - Run. The mutant check of R3 (90% of all and of control mutants
+       caught), and the analyses in *Lielupe-CE test plan*, which were
+       reasoned and not proved.
+   * - DR-25
+     - From a random start state the RTL checks of isqrt_unit and tracker
+       fired before the domain reset had passed the synchronizer, and no
+       bench run started from random values. Random starts then showed the
+       same fault in solve_regfile (seeds 10 and 18 of resets_core).
+     - medium
+     - Every RTL check waits for a simulation-only flag that the first
+       cycle of the synchronized reset sets. The synthesized netlist is
+       unchanged. The bench list gained random-start runs of the reset
+       tests, both resets together and each alone at its minimum length.
+     - Run. The bench runs of R3, with seeds 3 and 6, and 30 random starts
+       of resets_core in Verilator on the final RTL.
+   * - DR-26
+     - The CI script named the design tools outside tools/.
+     - low
+     - The CI script runs tools/require.sh.
+     - Run. CI.
+   * - DR-27
+     - The reset flags of solve_regfile and solve_record stood in
+       simulation-only blocks of their own, which the sign-off design check
+       counts as code that synthesis and simulation read differently. R2
+       stopped there.
+     - low
+     - Each flag moved into the block of its assertion.
+     - Run. The design check of R3.
