@@ -417,16 +417,16 @@ stimulus at the ports can reach it.
        select (mutant 28 names lane 1's). The select then fires only while
        lane 0's write entry is 5. That entry is the dest field of the
        program row, delayed through the lane's control registers, which
-       every cycle refills. lane_program_2 gives lane 0 the dests 0, 1, 2,
-       3, 4, 6, 7, 8, 10, 11 and 14 in all 64 phases, never 5. Only a random
+       every cycle refills. In all 64 phases lane_program_2 has lane 0
+       write entries 1, 2, 3, 4, 6, 7, 8, 10, 11 and 14, never 5. Only a random
        start state can hold 5 there, for the first four cycles, and entry 5
        is a load entry that the next job of context 2 writes before any
        read. This logic does not serve the function with two lanes.
    * - 28
      - solve_regfile.sv:62, write select of entry 14 in context 2, lane 1's
        write inverted
-     - Not reachable, for the same reason. lane_program_2 gives lane 1 the
-       dests 0, 5, 6, 8, 9, 10, 12, 13 and 15, never 14. Entry 14 is written
+     - Not reachable, for the same reason. lane_program_2 has lane 1 write
+       entries 5, 6, 8, 9, 10, 12, 13 and 15, never 14. Entry 14 is written
        at age 1 (sum31) before any read at age 2, so a write from a random
        start state is overwritten. This logic does not serve the function
        with two lanes.
