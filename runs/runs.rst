@@ -28,14 +28,23 @@ L3     same netlist as L2            GDS           16.7       0      6.9        
 L4     same netlist as L2            GDS           16.5       0      10.6        0         0      n/a
 L6     same netlist as L2            GDS           19.3       0      9.9         0         0      n/a
 R1     clean checkout of 4fa7d12     sign-off      25.6       0      8.1         0         0      14,354 um²
+L7     flow of R1, class counts      GDS           19.3       0      9.9         0         0      n/a
+L8     chains in leaf order          GDS           10.2       0      8.4         0         0      n/a
+L9     and no hold padding           GDS           15.6       0      5.5         0         0      n/a
+L10    and Vt recovery keeps hold    GDS           15.6       0      10.1        0         0      n/a
+R2     clean checkout of 07810c3     sign-off      stopped    n/a    n/a         n/a       n/a    n/a
+R3     clean checkout of dc33cff     sign-off      23.3       0      7.5         0         0      13,889 um²
+R4     clean checkout of bcbaa1d     sign-off      23.3       0      7.5         0         0      13,889 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
 its slack is the synthesis layout estimate. L1 to L6 are recorded in
-*Layout runs L1 to L4: first routing* (L5 repeated L4 and is left out). The
+*Layout runs L1 to L4: first routing* (L5 repeated L4 and is left out), and
+L7 to L10 in *Layout runs L7 to L10: hold repair by cause*. The
 cell areas of L1 and R1 are the sign-off figures of their placement checks,
 and the slack of R1 is the sign-off command's worst over both modes. R1 is
-recorded in *Sign-off run R1*.
+recorded in *Sign-off run R1*, and R2 to R4 in *Sign-off runs R2 to R4*.
+R2 was stopped after its design check failed.
 
 Records
 =======
@@ -47,3 +56,7 @@ decided something.
   balance, scan_en slew, the power grid's via stack and the first sign-off
   lines).
 - *Sign-off run R1* (the first whole sign-off from a clean checkout).
+- *Layout runs L7 to L10: hold repair by cause* (scan chains restitched leaf
+  by leaf, hold repair without padding, Vt recovery that keeps hold).
+- *Sign-off runs R2 to R4* (the recorded run, the release run, their worst
+  paths and the Vt record of the signed-off database).
