@@ -94,21 +94,21 @@ Worst paths
 The paths below are the worst of R3's sign-off timing reports, with the
 stage that takes most of each path's time.
 
-=====  ================================  ==================================  ========  ==================================
-Check  Startpoint                        Endpoint                            Slack     Dominant stage
-=====  ================================  ==================================  ========  ==================================
-Setup  u_isqrt.write_context[1]          u_record.stage_value[48]            23.3 ps   record field rounding
-Setup  u_isqrt.write_context[1]          u_record.stage_value[50]            23.7 ps   record field rounding
-Setup  u_isqrt.write_context[1]          u_record.stage_value[52]            23.7 ps   record field rounding
-Setup  u_isqrt.write_context[1]          u_record.stage_saturated[2]         23.8 ps   record field rounding
-Setup  u_isqrt.write_context[1]          u_record.stage_value[44]            23.8 ps   record field rounding
-Shift  eq_req_addr[9]                    u_weight_sram[4].u_sram.addr_q[0]   5,487 ps  port budget
-Hold   u_weight_sram[2].u_sram.wdata_q   u_weight_sram[2].u_sram.u_macro    7.5 ps    SRAM input hold time
-Hold   u_track_sram[1].u_sram.wdata_q    u_track_sram[1].u_sram.u_macro     7.8 ps    SRAM input hold time
-Hold   u_track_sram[1].u_sram.wdata_q    u_track_sram[1].u_sram.u_macro     7.9 ps    SRAM input hold time
-Hold   u_track_sram[1].u_sram.wdata_q    u_track_sram[1].u_sram.u_macro     8.1 ps    SRAM input hold time
-Hold   u_weight_sram[0].u_sram.wdata_q   u_weight_sram[0].u_sram.u_macro    8.2 ps    SRAM input hold time
-=====  ================================  ==================================  ========  ==================================
+=====  ===============================  =================================  ========  =====================
+Check  Startpoint                       Endpoint                           Slack     Dominant stage
+=====  ===============================  =================================  ========  =====================
+Setup  u_isqrt.write_context[1]         u_record.stage_value[48]           23.3 ps   record field rounding
+Setup  u_isqrt.write_context[1]         u_record.stage_value[50]           23.7 ps   record field rounding
+Setup  u_isqrt.write_context[1]         u_record.stage_value[52]           23.7 ps   record field rounding
+Setup  u_isqrt.write_context[1]         u_record.stage_saturated[2]        23.8 ps   record field rounding
+Setup  u_isqrt.write_context[1]         u_record.stage_value[44]           23.8 ps   record field rounding
+Shift  eq_req_addr[9]                   u_weight_sram[4].u_sram.addr_q[0]  5,487 ps  port budget
+Hold   u_weight_sram[2].u_sram.wdata_q  u_weight_sram[2].u_sram.u_macro    7.5 ps    SRAM input hold time
+Hold   u_track_sram[1].u_sram.wdata_q   u_track_sram[1].u_sram.u_macro     7.8 ps    SRAM input hold time
+Hold   u_track_sram[1].u_sram.wdata_q   u_track_sram[1].u_sram.u_macro     7.9 ps    SRAM input hold time
+Hold   u_track_sram[1].u_sram.wdata_q   u_track_sram[1].u_sram.u_macro     8.1 ps    SRAM input hold time
+Hold   u_weight_sram[0].u_sram.wdata_q  u_weight_sram[0].u_sram.u_macro    8.2 ps    SRAM input hold time
+=====  ===============================  =================================  ========  =====================
 
 The setup paths are at SS in func mode and lie in u_solve_engine. The
 shift path is at SS, and the hold paths are at FF in func mode, where shift
