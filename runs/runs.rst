@@ -35,6 +35,7 @@ L10    and Vt recovery keeps hold    GDS           15.6       0      10.1       
 R2     clean checkout of 07810c3     sign-off      stopped    n/a    n/a         n/a       n/a    n/a
 R3     clean checkout of dc33cff     sign-off      23.3       0      7.5         0         0      13,889 um²
 R4     clean checkout of bcbaa1d     sign-off      23.3       0      7.5         0         0      13,889 um²
+R5     clean checkout of a8ebb75     sign-off      23.3       0      7.5         0         0      13,889 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and

@@ -193,3 +193,14 @@ but for the GDS, whose timestamps differ.
 
 The checks frozen, antenna, rebuilt, levels and faults had nothing to judge
 in this block and were reported as not applicable.
+
+R5 repeated ``make signoff SIGNOFF_RECORD=--record`` with eight sign-off
+jobs from a clean clone of a8ebb75, the commit after the records of R4. It
+ended as below, with the record check not applicable because the run
+records. The runs/signoff.csv that it wrote is the same file as R3's, its
+final DEF is R4's, and the seven project checks passed.
+
+::
+
+   SIGNOFF PASS lielupe_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   project-checks: 7 passed, 0 failed
