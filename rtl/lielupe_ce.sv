@@ -126,28 +126,39 @@ module lielupe_ce
   logic [WEIGHT_SRAMS-1:0][7:0]       weight_addr;
   logic [WEIGHT_SRAMS-1:0][127:0]     weight_wdata;
   logic [WEIGHT_SRAMS-1:0][127:0]     weight_rdata;
+  logic [WEIGHT_SRAMS-1:0]            weight_write_load;
 
   for (genvar index = 0; index < TRACK_SRAMS; index++) begin : u_track_sram
-    sram_256x128 u_sram (
-      .clk   (core_clk),
-      .rst_n (core_sync_rst_n),
-      .ce    (track_ce[index]),
-      .we    (track_we[index]),
-      .addr  (track_addr[index]),
-      .wdata (track_wdata[index]),
-      .rdata (track_rdata[index])
+    sram_256x128 #(
+      .GATE_ADDRESS (1'b1)
+    ) u_sram (
+      .clk        (core_clk),
+      .rst_n      (core_sync_rst_n),
+      .scan_en    (scan_en),
+      .ce         (track_ce[index]),
+      .we         (track_we[index]),
+      .write_load (track_ce[index] && track_we[index]),
+      .addr       (track_addr[index]),
+      .wdata      (track_wdata[index]),
+      .rdata      (track_rdata[index])
     );
   end
 
   for (genvar index = 0; index < WEIGHT_SRAMS; index++) begin : u_weight_sram
-    sram_256x128 u_sram (
-      .clk   (core_clk),
-      .rst_n (core_sync_rst_n),
-      .ce    (weight_ce[index]),
-      .we    (weight_we[index]),
-      .addr  (weight_addr[index]),
-      .wdata (weight_wdata[index]),
-      .rdata (weight_rdata[index])
+    // The equalizer request drives the weight ce without a register, so the
+    // address keeps its load multiplexer.
+    sram_256x128 #(
+      .GATE_ADDRESS (1'b0)
+    ) u_sram (
+      .clk        (core_clk),
+      .rst_n      (core_sync_rst_n),
+      .scan_en    (scan_en),
+      .ce         (weight_ce[index]),
+      .we         (weight_we[index]),
+      .write_load (weight_write_load[index]),
+      .addr       (weight_addr[index]),
+      .wdata      (weight_wdata[index]),
+      .rdata      (weight_rdata[index])
     );
   end
 
@@ -211,6 +222,7 @@ module lielupe_ce
     .clk               (core_clk),
     .rst_n             (core_sync_rst_n),
     .early_rst_n       (core_early_rst_n),
+    .scan_en           (scan_en),
     .record_valid      (record_valid),
     .record_rb         (record_rb),
     .record_data       (record_data),
@@ -225,6 +237,7 @@ module lielupe_ce
     .sram_we           (weight_we),
     .sram_addr         (weight_addr),
     .sram_wdata        (weight_wdata),
+    .sram_write_load   (weight_write_load),
     .sram_rdata        (weight_rdata),
     .bad_addr          (status_event.bad_eq_addr),
     .record_done       (status_event.record_done)

@@ -8,6 +8,7 @@ module weight_buffer
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               early_rst_n,
+  input  logic                               scan_en,
 
   // Records from the solve engine
   input  logic                               record_valid,
@@ -29,6 +30,7 @@ module weight_buffer
   output logic [WEIGHT_SRAMS-1:0][7:0]       sram_addr,
   output logic [WEIGHT_SRAMS-1:0][WORD_BITS-1:0] sram_wdata,
   input  logic [WEIGHT_SRAMS-1:0][WORD_BITS-1:0] sram_rdata,
+  output logic [WEIGHT_SRAMS-1:0]            sram_write_load,
 
   // Status events
   output logic                               bad_addr,
@@ -86,10 +88,17 @@ module weight_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      record_hold <= record_data;
-    end
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (record_valid),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_hold <= record_data;
   end
 
   always_ff @(posedge clk) begin
@@ -123,6 +132,14 @@ module weight_buffer
       sram_we[index]    = !read_select[index];
       sram_addr[index]  = read_select[index] ? eq_req_addr[7:0] : write_address[7:0];
       sram_wdata[index] = write_data;
+    end
+  end
+
+  // The write data gates open on a pending word of their SRAM, which comes
+  // from registers and covers every write the equalizer lets through.
+  always_comb begin
+    for (int index = 0; index < WEIGHT_SRAMS; index++) begin
+      sram_write_load[index] = write_pending && write_select[index];
     end
   end
 

@@ -10,6 +10,7 @@ RTL := $(ROOT)/rtl/lielupe_pkg.sv \
        $(ROOT)/tb/models/fakeram_256x128.sv \
        $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv \
        $(ROOT)/rtl/reset_sync.sv \
+       $(ROOT)/rtl/clock_gate.sv \
        $(ROOT)/rtl/sram_256x128.sv \
        $(ROOT)/rtl/weight_buffer.sv \
        $(ROOT)/rtl/cfg_regs.sv \

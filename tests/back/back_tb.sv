@@ -77,6 +77,7 @@ module back_tb;
   logic [WEIGHT_SRAMS-1:0][7:0]           sram_addr;
   logic [WEIGHT_SRAMS-1:0][WORD_BITS-1:0] sram_wdata;
   logic [WEIGHT_SRAMS-1:0][WORD_BITS-1:0] sram_rdata;
+  logic [WEIGHT_SRAMS-1:0]                sram_write_load;
 
   logic                                   s_axi_awvalid = 1'b0;
   logic                                   s_axi_awready;
@@ -119,6 +120,7 @@ module back_tb;
     .clk          (core_clk),
     .rst_n        (core_sync_rst_n),
     .early_rst_n  (core_early_rst_n),
+    .scan_en      (1'b0),
     .record_valid (record_valid),
     .record_rb    (record_rb),
     .record_data  (record_data),
@@ -134,19 +136,24 @@ module back_tb;
     .sram_addr    (sram_addr),
     .sram_wdata   (sram_wdata),
     .sram_rdata   (sram_rdata),
+    .sram_write_load (sram_write_load),
     .bad_addr     (bad_addr),
     .record_done  (record_done)
   );
 
   for (genvar index = 0; index < WEIGHT_SRAMS; index++) begin : u_weight_sram
-    sram_256x128 u_sram (
-      .clk   (core_clk),
-      .rst_n (core_sync_rst_n),
-      .ce    (sram_ce[index]),
-      .we    (sram_we[index]),
-      .addr  (sram_addr[index]),
-      .wdata (sram_wdata[index]),
-      .rdata (sram_rdata[index])
+    sram_256x128 #(
+      .GATE_ADDRESS (1'b0)
+    ) u_sram (
+      .clk        (core_clk),
+      .rst_n      (core_sync_rst_n),
+      .scan_en    (1'b0),
+      .ce         (sram_ce[index]),
+      .we         (sram_we[index]),
+      .write_load (sram_write_load[index]),
+      .addr       (sram_addr[index]),
+      .wdata      (sram_wdata[index]),
+      .rdata      (sram_rdata[index])
     );
   end
 

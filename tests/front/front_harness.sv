@@ -66,14 +66,18 @@ module front_harness
   logic [TRACK_SRAMS-1:0][127:0] track_rdata;
 
   for (genvar index = 0; index < TRACK_SRAMS; index++) begin : u_track_sram
-    sram_256x128 u_sram (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .ce    (track_ce[index]),
-      .we    (track_we[index]),
-      .addr  (track_addr[index]),
-      .wdata (track_wdata[index]),
-      .rdata (track_rdata[index])
+    sram_256x128 #(
+      .GATE_ADDRESS (1'b1)
+    ) u_sram (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (1'b0),
+      .ce         (track_ce[index]),
+      .we         (track_we[index]),
+      .write_load (track_ce[index] && track_we[index]),
+      .addr       (track_addr[index]),
+      .wdata      (track_wdata[index]),
+      .rdata      (track_rdata[index])
     );
   end
 
