@@ -11,19 +11,27 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # -----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# ahead of their registers, so their clock pins wait outside until the
-# register tree stands.
-set sram_clocks {}
+# The tree builder would put each SRAM on a macro tree of its own, clocked
+# ahead of its registers, so the gate that drives the macro's clock pin waits
+# outside with its output net intact until the register tree stands.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $inst
-  $pin disconnect
+  set gate_net [[$inst findITerm clk] getNet]
+  if {$gate_net eq "NULL"} {
+    error "cts: the clock pin of [$inst getName] is open"
+  }
+  set gate [[$gate_net getFirstOutput] getInst]
+  if {[[$gate getMaster] getName] ne $sram_clock_gate} {
+    error "cts: [$inst getName] is clocked by [$gate getName], not by a $sram_clock_gate"
+  }
+  $gate_net setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates [list $inst $gate]
 }
 
 # -----------------------------------------------------------------------------
@@ -37,45 +45,29 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # -----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own at its clock pin, driven from the branch
-# that feeds the leaf buffer of its nearest read data register, so it arrives
-# with those registers and loads no leaf.
-set library [ord::get_db]
-foreach inst $sram_clocks {
+# Each SRAM's gate takes its clock sram_clock_levels above the leaf of its
+# wrapper's read data gate. The gate is slower than a tree buffer, and the
+# SRAM's 50 ps hold at its inputs wants the macro clock ahead of the registers
+# that launch into it, so it hangs above the leaf buffer and loads no leaf.
+foreach pair $sram_gates {
+  lassign $pair inst gate
   regsub {\.u_macro$} [$inst getName] {} wrapper
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach flop [get_cells -quiet [string map {\\ {}} $wrapper].rdata*] {
-    set db_flop [sta::sta_to_db_inst $flop]
-    lassign [[$db_flop findITerm CLK] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $db_flop
-      set best_distance $distance
+  set read_gate [$block findInst $wrapper.u_read_gate.u_icg]
+  if {$read_gate eq "NULL"} {
+    error "cts: no read data gate in $wrapper"
+  }
+  set net [[$read_gate findITerm CLK] getNet]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver findITerm A] eq "NULL"} {
+      error "cts: the clock of $wrapper comes from [$driver getName], not from a tree buffer"
     }
+    set net [[$driver findITerm A] getNet]
   }
-  if {$best eq ""} {
-    error "cts: no read data register beside [$inst getName]"
-  }
-  set leaf   [[$best findITerm CLK] getNet]
-  set driver [[$leaf getFirstOutput] getInst]
-  if {[$driver findITerm A] eq "NULL"} {
-    error "cts: the clock of [$best getName] comes from [$driver getName], not from a tree buffer"
-  }
-  set branch [[$driver findITerm A] getNet]
-  set name   [string map {\\ {} [ _ ] _ . _} $wrapper]_clock
-  set buffer [odb::dbInst_create $block [$library findMaster $sram_clock_buffer] $name]
-  set net    [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "clock_tree: [$inst getName] on [$branch getName], beside the leaf of [$driver getName]"
+  [$gate findITerm CLK] connect $net
+  puts "clock_tree: [$gate getName] on [$net getName], $sram_clock_levels levels above the read data gate"
 }
 
 # -----------------------------------------------------------------------------
@@ -106,6 +98,7 @@ proc mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
+set library      [ord::get_db]
 set delay_master [$library findMaster $latency_buffer]
 set cfg_port [$block findBTerm cfg_clk]
 lassign [$cfg_port getFirstPinLocation] found port_x port_y

@@ -91,7 +91,8 @@ set clock_root_buffer     BUFx12f_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size    24
 set clock_cluster_diameter 40
-set sram_clock_buffer     BUFx6f_ASAP7_75t_L
+set sram_clock_gate       ICGx1_ASAP7_75t_R
+set sram_clock_levels     2
 set latency_buffer        BUFx4_ASAP7_75t_R
 set latency_tolerance     10
 set latency_stages_max    24
@@ -129,6 +130,7 @@ set vt_slvt_max           0.28
 set vt_rvt_min            0.30
 set vt_batch              2000
 set vt_batch_min          16
+set vt_skip_max           24
 set vt_slack_floor        20
 set vt_setup_margin       15
 

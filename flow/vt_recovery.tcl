@@ -70,8 +70,10 @@ if {![timing_met]} {
 # Swaps by slack
 # -----------------------------------------------------------------------------
 # Cells are taken in order of their setup slack, most first, a batch at a time.
-# A batch that breaks setup or hold at either corner is taken back, and the
-# next batch is half its size, down to the smallest.
+# A batch that breaks setup or hold at either corner is taken back and tried
+# again at half its size. A smallest batch that still breaks timing is left
+# as it was and passed over, and the search ends after vt_skip_max of those
+# in a row.
 proc cell_slack {cell} {
   set worst 1e30
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
@@ -84,7 +86,7 @@ proc cell_slack {cell} {
 }
 
 proc recover {from to} {
-  global block library vt_batch vt_batch_min vt_slack_floor
+  global block library vt_batch vt_batch_min vt_slack_floor vt_skip_max
   set candidates {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
@@ -115,10 +117,12 @@ proc recover {from to} {
   set candidates [lsort -real -decreasing -index 0 $candidates]
   puts "vt_recovery: [llength $candidates] candidates from $from to $to"
 
-  set batch $vt_batch
+  set batch   $vt_batch
   set swapped 0
-  set index 0
-  while {$index < [llength $candidates] && $batch >= $vt_batch_min} {
+  set skipped 0
+  set in_row  0
+  set index   0
+  while {$index < [llength $candidates] && $in_row < $vt_skip_max} {
     set chunk [lrange $candidates $index [expr {$index + $batch - 1}]]
     set undo {}
     foreach entry $chunk {
@@ -129,15 +133,23 @@ proc recover {from to} {
     if {[timing_met]} {
       incr swapped [llength $chunk]
       incr index   [llength $chunk]
+      set in_row 0
+      set batch [expr {min(2 * $batch, $vt_batch)}]
+      continue
+    }
+    foreach entry $undo {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    if {$batch > $vt_batch_min} {
+      set batch [expr {max($batch / 2, $vt_batch_min)}]
     } else {
-      foreach entry $undo {
-        lassign $entry inst master
-        $inst swapMaster $master
-      }
-      set batch [expr {$batch / 2}]
+      incr skipped [llength $chunk]
+      incr index   [llength $chunk]
+      incr in_row
     }
   }
-  puts "vt_recovery: $swapped cells from $from to $to"
+  puts "vt_recovery: $swapped cells from $from to $to, $skipped passed over"
 }
 
 recover SL L
