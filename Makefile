@@ -45,6 +45,10 @@ SIGNOFF_RECORD ?=
 signoff-bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench
 
+.PHONY: sram-bench
+sram-bench:
+	$(MAKE) -C tests/sram BUILD_DIR=$(abspath $(BUILD_ROOT))/tests/sram all
+
 .PHONY: signoff-early
 signoff-early: $$(PLACED_DONE)
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, flow/flow.mk must set PLACED_DEF"; exit 1; }
@@ -168,7 +172,7 @@ flow-present:
 	@test -f flow/flow.mk || { echo "check: flow/flow.mk is missing, so the layout stages cannot run"; exit 1; }
 	@test -n "$(PLACED_DONE)" || { echo "check: flow/flow.mk sets no PLACED_DONE"; exit 1; }
 
-CHECK_STEPS = tools-check signoff-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check
+CHECK_STEPS = tools-check signoff-bench sram-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check
 
 .PHONY: check
 check:
@@ -189,6 +193,7 @@ signoff: tools-check
 	$(MAKE) synth
 	$(MAKE) flow-present
 	$(MAKE) $(FINAL_DONE)
+	$(MAKE) views
 	$(MAKE) equiv-synth
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
