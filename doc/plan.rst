@@ -553,9 +553,14 @@ SRAM wrappers (eight, with their input and read registers)            6,419
 ==================================================================  =======
 
 The count is higher than planned for three reasons. Every flop of the kit
-that has a scan twin has only an inverted output, so synthesis places an
-inverter behind each of the 18,200 flops to keep every register's polarity
-for the equivalence proof. The solve engine holds three contexts of record
+that has a scan twin has only an inverted output, and synthesis keeps every
+register's value for the equivalence proof and the sign-off rtl check, so an
+inverter follows a flop wherever a reader needs the true value. The count of
+the 1.0 netlists finds 7,096 such inverters after synthesis and 6,457 in the
+final netlist, not one behind each flop. After synthesis 3,449 of them drive
+logic alone, 1,853 drive only another flop's D pin, 360 drive both, and
+1,434 drive SRAM pins or output ports (1,104 of these are the 138 inputs of
+each SRAM). The solve engine holds three contexts of record
 fields (about 1,640 flops) that the plan did not count. The SRAM wrappers
 register the inputs and the read data of every macro. N_LANES stays at 2,
 because one lane cannot meet 48 cycles per RB and three lanes move the size
