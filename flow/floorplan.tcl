@@ -123,51 +123,79 @@ tapcell \
   -halo_width_y   $sram_halo_y
 
 # -----------------------------------------------------------------------------
-# Pass-through pins inside the macro band
+# Pins of the released interface
 # -----------------------------------------------------------------------------
-# pt_in and pt_out share heights and bit order, on M6 tracks clear of the M6 straps.
-set m6         [$tech findLayer $pin_layer_pass]
-set tracks     [lmap y [[$block findTrackGrid $m6] getGridY] { um $y }]
-set tracks     [lmap y $tracks { expr {$y > $core_y0 + 1.0 ? $y : [continue]} }]
-set pass_bits  [llength [get_ports pt_in*]]
-set die_x1     [expr {$core_x1 + $margin}]
-set strap_pair [expr {2 * $m6_width + $m6_spacing}]
+# The chip reserves the released LEF, so every signal pin takes the layer,
+# shape and place that the released DEF gives it.
+if {$pin_source ne ""} {
+  set source_file [open [file join [file dirname [info script]] .. $pin_source]]
+  set source_text [read $source_file]
+  close $source_file
 
-proc clear_of_straps {y} {
-  global core_y0 m6_pitch strap_pair
-  set phase [expr {fmod($y - $core_y0 - 1.5 + $m6_pitch, $m6_pitch)}]
-  return [expr {$phase > $strap_pair + 0.2 && $phase < $m6_pitch - 0.2}]
-}
-
-set track 0
-for {set bit 0} {$bit < $pass_bits} {incr bit} {
-  while {![clear_of_straps [lindex $tracks $track]]} {
-    incr track
+  set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set placed 0
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pin_pattern $source_text] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $pin_source holds pin $name, which the netlist lacks"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [um [expr {$x + ($x0 + $x1) / 2}]] [um [expr {$y + ($y0 + $y1) / 2}]]] \
+      -pin_size [list [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+    incr placed
   }
-  set y [lindex $tracks $track]
-  if {$y > $band_y1 - 1.0} {
-    error "floorplan: pass-through bit $bit at $y um lies above the macro band"
+  set signal_pins [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$placed != $signal_pins} {
+    error "floorplan: $pin_source places $placed pins, the netlist has $signal_pins"
   }
-  place_pin -pin_name pt_in\[$bit\]  -layer $pin_layer_pass -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name pt_out\[$bit\] -layer $pin_layer_pass -location [list $die_x1 $y] -force_to_die_boundary
-  incr track $pass_pin_tracks
+  puts "floorplan: $placed pins as in $pin_source"
+} else {
+  # -----------------------------------------------------------------------------
+  # Pass-through pins inside the macro band
+  # -----------------------------------------------------------------------------
+  # pt_in and pt_out share heights and bit order, on M6 tracks clear of the M6 straps.
+  set m6         [$tech findLayer $pin_layer_pass]
+  set tracks     [lmap y [[$block findTrackGrid $m6] getGridY] { um $y }]
+  set tracks     [lmap y $tracks { expr {$y > $core_y0 + 1.0 ? $y : [continue]} }]
+  set pass_bits  [llength [get_ports pt_in*]]
+  set die_x1     [expr {$core_x1 + $margin}]
+  set strap_pair [expr {2 * $m6_width + $m6_spacing}]
+
+  proc clear_of_straps {y} {
+    global core_y0 m6_pitch strap_pair
+    set phase [expr {fmod($y - $core_y0 - 1.5 + $m6_pitch, $m6_pitch)}]
+    return [expr {$phase > $strap_pair + 0.2 && $phase < $m6_pitch - 0.2}]
+  }
+
+  set track 0
+  for {set bit 0} {$bit < $pass_bits} {incr bit} {
+    while {![clear_of_straps [lindex $tracks $track]]} {
+      incr track
+    }
+    set y [lindex $tracks $track]
+    if {$y > $band_y1 - 1.0} {
+      error "floorplan: pass-through bit $bit at $y um lies above the macro band"
+    }
+    place_pin -pin_name pt_in\[$bit\]  -layer $pin_layer_pass -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name pt_out\[$bit\] -layer $pin_layer_pass -location [list $die_x1 $y] -force_to_die_boundary
+    incr track $pass_pin_tracks
+  }
+
+  # -----------------------------------------------------------------------------
+  # Other pins by edge
+  # -----------------------------------------------------------------------------
+  set die_y1 [expr {$core_y1 + $margin}]
+  set core_clk_x [expr {$die_x1 / 2}]
+  place_pin -pin_name core_clk -layer $pin_layer_north -location [list $core_clk_x $die_y1] -force_to_die_boundary
+
+  set west_ports  [get_ports {dmrs_*}]
+  set east_ports  [get_ports {eq_*}]
+  set north_ports [get_ports {s_axi_* cfg_clk core_rst_n cfg_rst_n scan_*}]
+  set logic_band  [expr {$band_y1 + 2.0}]-[expr {$die_y1 - 2.0}]
+  set_io_pin_constraint -pin_names $west_ports  -region left:$logic_band
+  set_io_pin_constraint -pin_names $east_ports  -region right:$logic_band
+  set_io_pin_constraint -pin_names $north_ports -region top:*
+  place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -corner_avoidance 4.0
 }
-
-# -----------------------------------------------------------------------------
-# Other pins by edge
-# -----------------------------------------------------------------------------
-set die_y1 [expr {$core_y1 + $margin}]
-set core_clk_x [expr {$die_x1 / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_north -location [list $core_clk_x $die_y1] -force_to_die_boundary
-
-set west_ports  [get_ports {dmrs_*}]
-set east_ports  [get_ports {eq_*}]
-set north_ports [get_ports {s_axi_* cfg_clk core_rst_n cfg_rst_n scan_*}]
-set logic_band  [expr {$band_y1 + 2.0}]-[expr {$die_y1 - 2.0}]
-set_io_pin_constraint -pin_names $west_ports  -region left:$logic_band
-set_io_pin_constraint -pin_names $east_ports  -region right:$logic_band
-set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -corner_avoidance 4.0
 
 # -----------------------------------------------------------------------------
 # Power grid

@@ -12,7 +12,7 @@ LAYOUT_THREADS ?= 8
 PLACE_DENSITY  ?= 0.60
 PYTHON_EXE     ?= python3
 
-LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc
+LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc signoff/release_1_0.def
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \

@@ -41,6 +41,9 @@ set channel_density       60
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
+# Release 1.1 keeps the pins of release 1.0; empty places them afresh.
+set pin_source            signoff/release_1_0.def
+
 set pin_layer_side        M4
 set pin_layer_north       M5
 set pin_layer_pass        M6

@@ -35,6 +35,8 @@ VIEWS_INPUTS := flow/views.mk flow/views.tcl $(LAYOUT_COMMON)
 VIEWS_HASH   := $(call content_hash,$(VIEWS_INPUTS),$(notdir $(FINAL_DONE)) $(PNR_VERSION) $(VIEWS_THREADS))
 VIEWS_DONE   := $(VIEWS_DIR)/views.done.$(VIEWS_HASH)
 
+# The LEF, Liberty and SDC views are kept in views/, so their stamp lines of
+# the place-and-route tool come out after the sessions.
 # One session of flow/views.tcl: its settings, then the name of its log
 view_session = $(VIEWS_ENV) $(1) $(PNR) flow/views.tcl > $(VIEWS_RUN_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_RUN_DIR)/$(2).log; echo "views: $(2) failed, see $(VIEWS_RUN_DIR)/$(2).log"; exit 1; }; grep -h '^views:' $(VIEWS_RUN_DIR)/$(2).log
 
@@ -57,7 +59,8 @@ $(VIEWS_DONE): | $(FINAL_DONE)
 	for mode in $(VIEWS_MODES); do \
 	  $(call view_session,VIEW=sdc VIEW_MODE=$$mode,sdc_$$mode); \
 	done; \
-	cd $(VIEWS_DIR) && sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN)*.lib $(DESIGN)*.v $(DESIGN)*.spef $(DESIGN)*.sdc > SHA256SUMS; \
+	cd $(VIEWS_DIR) && sed -i '/generated-by: /d' $(DESIGN).lef $(DESIGN)_*.lib $(DESIGN)_*.sdc; \
+	sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN)*.lib $(DESIGN)*.v $(DESIGN)*.spef $(DESIGN)*.sdc > SHA256SUMS; \
 	echo "views: $(VIEWS_DIR) written in $$((SECONDS - start)) s"
 	touch $@
 

@@ -108,3 +108,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan cells after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+# -----------------------------------------------------------------------------
+# Interface held from release 1.0
+# -----------------------------------------------------------------------------
+# The chip reserves the 1.0 outline and its LEF, so ports, pin shapes and the
+# die and core stay as released. scripts/frozen_start.py cut the start DEF
+# from the final DEF of release 1.0.
+[frozen]
+start  = "signoff/release_1_0.def"
+keep   = ["ports", "pins", "outline"]
+reason = "release 1.1 keeps the interface, pins and outline of release 1.0"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# make views writes these from the final layout, and make signoff builds them
+# before the sign-off run.
+[[rebuilt]]
+committed = "views/lielupe_ce.lef"
+built     = "build/lielupe_ce/views/lielupe_ce.lef"
+
+[[rebuilt]]
+committed = "views/lielupe_ce_*.lib"
+built     = "build/lielupe_ce/views/lielupe_ce_*.lib"
+
+[[rebuilt]]
+committed = "views/lielupe_ce_*.sdc"
+built     = "build/lielupe_ce/views/lielupe_ce_*.sdc"
+
+# -----------------------------------------------------------------------------
+# Release 1.1 power target
+# -----------------------------------------------------------------------------
+# Workload power at TT, with the SRAMs' fixed access power, is held to the
+# release 1.1 target of 58.0 mW (73.5 mW in release 1.0).
+[[goal]]
+figure = "power_mw"
+max    = 58.0
