@@ -361,3 +361,77 @@ both recorded in *Sign-off runs R2 to R4*.
      - low
      - Each flag moved into the block of its assertion.
      - Run. The design check of R3.
+
+Reading of the release 1.1 plan
+===============================
+
+The plan for release 1.1 gates the SRAM clocks and the load-enable banks,
+and keeps the interface of release 1.0. Its reading found the cases in the
+table below. Layout runs L11 to L14 are recorded in *Release 1.1 power and
+area recovery*, and R6 is the recorded whole sign-off run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-28
+     - The tree stage disconnected every SRAM clock pin and hung it on a
+       buffer of the register tree. With a clock gate in front of the macro
+       the gate would then drive nothing, and the macro would run on the
+       free clock again.
+     - high
+     - The tree stage takes the gate's clock input off the tree, keeps the
+       gate's output net to the macro, and hangs the gate two levels above
+       the leaf of its wrapper's read data gate.
+     - Run. L12 and L14 report each gate on the tree and no SRAM clock pin
+       moved. The power check of R6.
+   * - DR-29
+     - The weight SRAMs' ce comes from eq_req_valid and eq_req_addr through
+       logic alone, because of the fixed four-cycle read latency. A gate
+       checks its enable at the gate, ahead of the registers it clocks, so
+       an address gate on that ce would take the port budget.
+     - medium
+     - The weight wrappers keep the address load multiplexer. Their write
+       data gates open on a pending word of their SRAM, a registered
+       superset of ce and we, and the wrapper asserts that every write has
+       it.
+     - Run. tests/sram (sram-bench) with both wrapper kinds, the bench, and
+       the timing checks of R6.
+   * - DR-30
+     - A gate that synthesis infers ties its scan enable low, so its
+       registers would hold still in shift and stall their chains.
+     - medium
+     - No gate is inferred. Every gate is a clock_gate instance in the RTL
+       with SE on scan_en, which the scan enable tree reaches.
+     - Run. The scan shift check of R6 and the scan phase of tests/sram.
+   * - DR-31
+     - A register that holds its complement removes its output inverter,
+       but the sign-off rtl check pairs registers by name and value, and
+       synthesis offers the complement only for a whole build. The front
+       end built apart saved 3,590 cells and its equivalence proof ended
+       undecided after 19 minutes.
+     - medium
+     - No register holds its complement in release 1.1. The inverters stay,
+       and the placed cell target stands open.
+     - Run. The synthesis variants and proofs in *Release 1.1 power and
+       area recovery*. The cell target is an open item.
+   * - DR-32
+     - make signoff did not build the views, so a rebuilt check on
+       committed views would have nothing to compare and would fail.
+     - medium
+     - make signoff runs make views before the sign-off run, and views/
+       holds the LEF, Liberty and SDC views of the release.
+     - Run. The rebuilt check of R6.
+   * - DR-33
+     - The floorplan placed pins afresh from the netlist, so a new netlist
+       moved 380 of them and the frozen check of the 1.0 interface failed
+       on L12.
+     - high
+     - The floorplan takes every signal pin's layer, shape and place from
+       the pin-and-outline DEF of release 1.0.
+     - Run. L14 places 722 pins from it, and the frozen check of R6.
