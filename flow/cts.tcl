@@ -67,6 +67,13 @@ foreach pair $sram_gates {
     set net [[$driver findITerm A] getNet]
   }
   [$gate findITerm CLK] connect $net
+
+  # The RTL's one-drive gate left the macro clock at 385 ps of slew at SS,
+  # so the gate is resized and moved beside the macro's clock pin.
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_sized]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
   puts "clock_tree: [$gate getName] on [$net getName], $sram_clock_levels levels above the read data gate"
 }
 

@@ -96,6 +96,7 @@ set clock_cluster_size    24
 set clock_cluster_diameter 40
 set sram_clock_gate       ICGx1_ASAP7_75t_R
 set sram_clock_levels     2
+set sram_clock_gate_sized ICGx3_ASAP7_75t_R
 set latency_buffer        BUFx4_ASAP7_75t_R
 set latency_tolerance     10
 set latency_stages_max    24
