@@ -367,8 +367,9 @@ Reading of the release 1.1 plan
 
 The plan for release 1.1 gates the SRAM clocks and the load-enable banks,
 and keeps the interface of release 1.0. Its reading found the cases in the
-table below. Layout runs L11 to L14 are recorded in *Release 1.1 power and
-area recovery*, and R6 is the recorded whole sign-off run of release 1.1.
+table below. Layout runs L11 to L15 and sign-off runs R6 and R7 are
+recorded in *Release 1.1 power and area recovery*. R7 is the recorded
+whole sign-off run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +389,8 @@ area recovery*, and R6 is the recorded whole sign-off run of release 1.1.
      - The tree stage takes the gate's clock input off the tree, keeps the
        gate's output net to the macro, and hangs the gate two levels above
        the leaf of its wrapper's read data gate.
-     - Run. L12 and L14 report each gate on the tree and no SRAM clock pin
-       moved. The power check of R6.
+     - Run. L12, L14 and L15 report each gate on the tree. The power checks
+       of R6 (49.0 mW) and R7.
    * - DR-29
      - The weight SRAMs' ce comes from eq_req_valid and eq_req_addr through
        logic alone, because of the fixed four-cycle read latency. A gate
@@ -401,14 +402,16 @@ area recovery*, and R6 is the recorded whole sign-off run of release 1.1.
        superset of ce and we, and the wrapper asserts that every write has
        it.
      - Run. tests/sram (sram-bench) with both wrapper kinds, the bench, and
-       the timing checks of R6.
+       the timing checks of R7.
    * - DR-30
      - A gate that synthesis infers ties its scan enable low, so its
        registers would hold still in shift and stall their chains.
      - medium
      - No gate is inferred. Every gate is a clock_gate instance in the RTL
        with SE on scan_en, which the scan enable tree reaches.
-     - Run. The scan shift check of R6 and the scan phase of tests/sram.
+     - Run. The scan stitch stage finds scan_en on 18,441 pins (the 18,200
+       flops and 241 gates), the scan shift check of R7 and the scan phase
+       of tests/sram.
    * - DR-31
      - A register that holds its complement removes its output inverter,
        but the sign-off rtl check pairs registers by name and value, and
@@ -426,7 +429,7 @@ area recovery*, and R6 is the recorded whole sign-off run of release 1.1.
      - medium
      - make signoff runs make views before the sign-off run, and views/
        holds the LEF, Liberty and SDC views of the release.
-     - Run. The rebuilt check of R6.
+     - Run. The rebuilt checks of R6 and R7.
    * - DR-33
      - The floorplan placed pins afresh from the netlist, so a new netlist
        moved 380 of them and the frozen check of the 1.0 interface failed
@@ -434,4 +437,15 @@ area recovery*, and R6 is the recorded whole sign-off run of release 1.1.
      - high
      - The floorplan takes every signal pin's layer, shape and place from
        the pin-and-outline DEF of release 1.0.
-     - Run. L14 places 722 pins from it, and the frozen check of R6.
+     - Run. L14 places 722 pins from it, and the frozen checks of L14, R6
+       and R7.
+   * - DR-34
+     - The RTL's clock gate in front of each SRAM has one drive and sat by
+       its ce_q register, about 80 um from the macro's clock pin. R6 failed
+       its electrical check on the eight SRAM clock pins, with up to 385 ps
+       of slew at SS against 320 ps.
+     - high
+     - The tree stage resizes each SRAM gate to ICGx3 and sets it at the
+       clock pin. The earlier macro clock also cut the hold buffers to
+       1,433.
+     - Run. L15 and the electrical check of R7.

@@ -3,7 +3,7 @@
 # SRAM access counts of the workload test
 # -----------------------------------------------------------------------------
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-BUILD   ?= /var/cache/lielupe_ce/work/power_helper/build
+BUILD   ?= $(ROOT)/build/tests/power
 TEST    ?= workload
 SEED    ?= 1
 THREADS ?= 4
