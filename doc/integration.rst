@@ -29,6 +29,37 @@ extraction are byte for byte those of R2, with a GDS that differs only in
 its time stamps. Each table names its source in its last column or in the
 sentence that introduces it.
 
+Release 1.1
+===========
+
+Release 1.1 gates the clock of each SRAM and of the SRAM wrappers' banks,
+and keeps the block's function, ports, pins and outline. The sign-off
+frozen check of R6 compares ports, pin shapes and the die and core with the
+final DEF of release 1.0, and the LEF abstract of release 1.1 has the same
+pins and obstructions as that of 1.0, so the chip's reservation and the 1.0
+LEF stay valid.
+
+What changes for the chip is listed below. Sections that name R2 or R3
+give figures of release 1.0, and the views in ``views/`` supersede them
+where they differ.
+
+* Workload power at TT falls from 73.5 mW to 49.0 mW (R7, an
+  estimate).
+* The LEF abstract, the Liberty models and the SDC views of the release
+  are kept in ``views/``. The GDS, the netlists and the SPEF are built by
+  ``make views``.
+* Gated branches make the clock tree deeper. The table below gives the
+  clock tree arcs of the release 1.1 models at zero input slew, in ps, from
+  ``views/``. The core_clk maximum is about 29 ps later at SS than in 1.0.
+
+======  =====================  =====================
+Corner  core_clk min / max     cfg_clk min / max
+======  =====================  =====================
+SS      229.67 / 305.61        271.80 / 282.33
+TT      170.82 / 221.36        191.36 / 198.80
+FF      138.36 / 183.61        145.04 / 150.83
+======  =====================  =====================
+
 Outline and pins
 ================
 

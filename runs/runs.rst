@@ -36,6 +36,13 @@ R2     clean checkout of 07810c3     sign-off      stopped    n/a    n/a        
 R3     clean checkout of dc33cff     sign-off      23.3       0      7.5         0         0      13,889 um²
 R4     clean checkout of bcbaa1d     sign-off      23.3       0      7.5         0         0      13,889 um²
 R5     clean checkout of a8ebb75     sign-off      23.3       0      7.5         0         0      13,889 um²
+L11    gated SRAMs, 4287cc5          GDS           15.2       0      10.1        n/a       n/a    n/a
+L12    gate two levels up, a292227   GDS           14.5       0      10.1        n/a       n/a    n/a
+L13    gate three levels up          GDS           14.2       0      10.1        n/a       n/a    n/a
+L14    1.0 pins, 5a5529f             GDS           14.4       0      10.0        n/a       n/a    n/a
+R6     clean checkout of a2a0adc     sign-off      20.2       0      7.3         0         0      13,656 um²
+L15    ICGx3 SRAM gates, 178f564     GDS           15.2       0      10.1        n/a       n/a    n/a
+R7     clean checkout of 4139f60     sign-off      21.0       0      7.9         0         0      13,499 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -46,6 +53,9 @@ cell areas of L1 and R1 are the sign-off figures of their placement checks,
 and the slack of R1 is the sign-off command's worst over both modes. R1 is
 recorded in *Sign-off run R1*, and R2 to R4 in *Sign-off runs R2 to R4*.
 R2 was stopped after its design check failed.
+L11 to L15, R6 and R7 are recorded in *Release 1.1 power and area
+recovery*. R6 failed its electrical check;
+the slack of a layout run is the flow's own at its last stage.
 
 Records
 =======
@@ -61,3 +71,7 @@ decided something.
   by leaf, hold repair without padding, Vt recovery that keeps hold).
 - *Sign-off runs R2 to R4* (the recorded run, the release run, their worst
   paths and the Vt record of the signed-off database).
+- *Power breakdown of release 1.0* (power by unit and class, cells by class
+  and SRAM accesses of R5).
+- *Release 1.1 power and area recovery* (SRAM and bank clock gates, the
+  SRAM gate's tap, hold, Vt recovery, the held interface and R6).
