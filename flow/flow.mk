@@ -41,7 +41,7 @@ $$($(1)_DONE): | $(2)
 	@start=$$$$SECONDS; \
 	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }; \
-	grep -h '^stage \|^floorplan:\|^scan_\|^hold_classes\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
+	grep -h '^stage \|^spares:\|^floorplan:\|^scan_\|^hold_classes\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
 	echo "layout: $(1) took $$$$((SECONDS - start)) s"
 	touch $$@
 
@@ -52,7 +52,8 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_DONE)))
 $(eval $(call layout_stage,scan_swap,$(floorplan_DONE)))
 $(eval $(call layout_stage,place_global,$(scan_swap_DONE)))
-$(eval $(call layout_stage,scan_stitch,$(place_global_DONE)))
+$(eval $(call layout_stage,spares,$(place_global_DONE)))
+$(eval $(call layout_stage,scan_stitch,$(spares_DONE)))
 $(eval $(call layout_stage,place_detail,$(scan_stitch_DONE)))
 $(eval $(call layout_stage,cts,$(place_detail_DONE)))
 $(eval $(call layout_stage,route_global,$(cts_DONE)))

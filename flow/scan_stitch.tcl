@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-load_stage $results/place_global.odb
+load_stage $results/spares.odb
 
 set block   [ord::get_db_block]
 set library [ord::get_db]
@@ -40,8 +40,15 @@ set flops(core_clk) {}
 set flops(cfg_clk)  {}
 set synchronizers(core_clk) {}
 set synchronizers(cfg_clk)  {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match ${scan_flop_to}x* [[$inst getMaster] getName]]} {
+    continue
+  }
+
+  # Spare flops stay off the chains, with every input tied low.
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]
@@ -82,6 +89,8 @@ proc synchronizer_order {insts} {
     string compare [$a getName] [$b getName]
   }}} $insts]
 }
+
+puts "scan_stitch: $spare_flops spare flops left off the chains"
 
 set core_order [serpentine $flops(core_clk)]
 set core_count [llength $core_order]

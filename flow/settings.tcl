@@ -88,6 +88,31 @@ set scan_branch_fanout    16
 set scan_leaf_order       1
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One cluster stands at the centre of each grid cell over the logic band and
+# at each channel row beside the SRAMs. A cluster's cells fill at most
+# spare_row_width of a row before the next row up or down takes the rest.
+set spare_prefix          spare_
+set spare_band_columns    8
+set spare_band_rows       6
+set spare_channel_rows    3
+set spare_row_width       3.5
+set spare_tie             TIELOx1_ASAP7_75t_R
+set spare_cluster {
+  SDFHx1_ASAP7_75t_R   2
+  NAND2x1_ASAP7_75t_R  1
+  NOR2x1_ASAP7_75t_R   1
+  AND2x2_ASAP7_75t_R   1
+  OR2x2_ASAP7_75t_R    1
+  AOI22x1_ASAP7_75t_R  1
+  OAI22x1_ASAP7_75t_R  1
+  XOR2x2_ASAP7_75t_R   1
+  INVx2_ASAP7_75t_R    2
+  BUFx2_ASAP7_75t_R    1
+}
+
+# -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 set clock_root_buffer     BUFx12f_ASAP7_75t_L

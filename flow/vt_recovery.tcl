@@ -86,7 +86,7 @@ proc cell_slack {cell} {
 }
 
 proc recover {from to} {
-  global block library vt_batch vt_batch_min vt_slack_floor vt_skip_max
+  global block library vt_batch vt_batch_min vt_slack_floor vt_skip_max spare_prefix
   set candidates {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
@@ -95,6 +95,11 @@ proc recover {from to} {
     # The clock trees keep their cells, so that skew stays as built. The SRAM
     # clock buffers and the cfg_clk delay chain are found by their clock nets.
     if {[string match ICG* $name] || [regexp {^clk(buf|load|net)} [$inst getName]]} {
+      continue
+    }
+
+    # Spares keep their RVT cells, and dont_touch cells refuse the swap.
+    if {[$inst isDoNotTouch] || [string match $spare_prefix* [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]
