@@ -79,7 +79,11 @@ scan-shift-fault: $$(FINAL_DONE)
 	  echo "scan-shift: the bad case tests/cases/scan_unbalanced.v passed"; exit 1; fi
 	@grep -q '^scan_shift: FAIL core_clk chains spread 20.0%' $(CHECKS_DIR)/scan_unbalanced.log \
 	  || { echo "scan-shift: the bad case did not fail the balance"; exit 1; }
-	@echo "scan-shift: the bypassed flop and the unbalanced chains failed as they must"
+	@if python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan_unstitched --unstitch 3 > $(CHECKS_DIR)/scan_unstitched.log 2>&1; then \
+	  echo "scan-shift: the netlist with a flop cut out of chain 3 passed"; exit 1; fi
+	@grep -q '^scan_shift: FAIL 1 scan flops neither stitched nor spare' $(CHECKS_DIR)/scan_unstitched.log \
+	  || { echo "scan-shift: the flop cut out of chain 3 was not found off the chains"; exit 1; }
+	@echo "scan-shift: the bypassed flop, the unbalanced chains and the unstitched flop failed as they must"
 
 .PHONY: scan-shift
 scan-shift: scan-shift-fault
@@ -149,7 +153,25 @@ outline-final: outline-final-fault $$(FINAL_DONE)
 	  || { grep '^outline_report' $(CHECKS_DIR)/outline.log; exit 1; }
 	@grep '^outline_report' $(CHECKS_DIR)/outline.log
 
-PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report
+# Spare cells and register coverage of the final DEF
+.PHONY: spare-report-fault
+spare-report-fault: $$(FINAL_DONE)
+	mkdir -p $(CHECKS_DIR)
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF) --plant $(CHECKS_DIR)/spare_fault > $(CHECKS_DIR)/spare_fault.log 2>&1; then \
+	  echo "spare-report: the DEF with planted faults passed"; exit 1; fi
+	@for item in cells clusters tie open vt coverage; do \
+	  grep -q "^spare_report: FAIL $$item " $(CHECKS_DIR)/spare_fault.log || { echo "spare-report: the planted faults did not fail $$item"; exit 1; }; done
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py tests/cases/spares_small.def > $(CHECKS_DIR)/spare_small.log 2>&1; then \
+	  echo "spare-report: the bad case tests/cases/spares_small.def passed"; exit 1; fi
+	@grep -q '^spare_report: FAIL area ' $(CHECKS_DIR)/spare_small.log || { echo "spare-report: the bad case did not fail the area"; exit 1; }
+	@rm -f $(CHECKS_DIR)/spare_fault/spares_planted.def
+	@echo "spare-report: the planted faults and the small case failed as they must"
+
+.PHONY: spare-report
+spare-report: spare-report-fault
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF)
+
+PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report spare-report
 SIGNOFF_SCRIPTS := project-checks
 
 .PHONY: project-checks

@@ -509,6 +509,53 @@ flavours by slack, until SLVT is at most 28% of cells and RVT at least 30%,
 with setup and hold still met at SS and FF. The run records give the Vt
 counts and TT leakage before and after recovery.
 
+Spare cells
+===========
+
+From release 1.2 the base layers carry spare cells, so that a functional fix
+after tape-out needs new metal and via masks only. They stand in clusters,
+one at the centre of each cell of a grid of 8 columns and 6 rows over the
+logic band, and three in each channel and end column beside the SRAMs, 66
+clusters in all. The band grid is 24.98 um by 24.12 um and the channel rows
+are 28 um apart, so every register lies within 20 um of a cluster.
+
+The kinds follow the functions that the synthesized netlist of release 1.1
+uses most, counted without drive strength and flavour in the table below.
+
+===========================  ======  ========================================
+Function                     Cells   In a cluster
+===========================  ======  ========================================
+Flip-flop                    18,200  2 SDFHx1
+Inverter                     12,507  2 INVx2
+OA332, AO32, AO332, AO21     14,719  as AOI22x1 and OAI22x1 with an inverter
+Full adder                    3,620  none, rebuilt from XOR2 and AOI22
+OR2 and NOR2                  6,001  OR2x2, NOR2x1
+AND2 and NAND2                3,463  AND2x2, NAND2x1
+XOR2 and XNOR2                2,243  XOR2x2
+Buffer                          250  BUFx2
+===========================  ======  ========================================
+
+Each cluster also holds one TIELOx1, whose net ties every spare input of the
+cluster low, the flops' clock, data, scan input and scan enable included.
+Every spare output is open. A cluster is 13 cells and 1.764 um2, and the 66
+clusters are 858 cells and 116.4 um2, 0.86% of the standard-cell area of
+release 1.1. All spares are RVT, as the slack of a late fix does not
+justify leakage before it.
+
+The spares stage inserts the clusters after global placement, each cell
+fixed on a legal site within 3.5 um of its grid point, so that the
+legalizer and the later stages settle the logic round them. Each name starts
+with ``spare_`` and names its cluster, as in ``spare_b3_2_nand2_0``. The
+combinational spares, the tie cells and the tie nets carry dont_touch, set
+after their supply pins are joined, so that repair, Vt recovery and fill
+leave them alone. The spare flops do not, because the clock tree builder
+stops on a dont_touch flop, and their tied clock keeps them off the tree.
+The scan stitch, the floorplan check and the scan shift check pass over
+them and count them apart.
+
+A metal-only ECO starts from the released final database and uses spares by
+name. Its procedure is in *Lielupe-CE integration notes*, section on ECOs.
+
 Size
 ====
 

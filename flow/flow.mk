@@ -73,8 +73,9 @@ FINAL_DONE     := $(final_DONE)
 # -----------------------------------------------------------------------------
 # Floorplan and scan check, with its own failing case
 # -----------------------------------------------------------------------------
-FLOORPLAN_CHECK := scripts/check_floorplan.tcl
-FLOORPLAN_BAD   := tests/cases/floorplan_bad.def
+FLOORPLAN_CHECK      := scripts/check_floorplan.tcl
+FLOORPLAN_BAD        := tests/cases/floorplan_bad.def
+FLOORPLAN_UNSTITCHED := tests/cases/scan_unstitched.def
 
 .PHONY: floorplan-check
 floorplan-check: $(PLACED_DONE)
@@ -86,7 +87,13 @@ floorplan-check: $(PLACED_DONE)
 	@for rule in outline aspect orientation flush channel pin_side pass_heights chains; do \
 	  grep -q "^FAIL $$rule" $(LAYOUT_DIR)/logs/floorplan_bad.log \
 	    || { echo "floorplan-check: the bad case did not fail $$rule"; exit 1; }; done
-	@echo "floorplan-check: the bad case failed as it must"
+	@if PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_UNSTITCHED) PLACED_DEF=$(FLOORPLAN_UNSTITCHED) \
+	  openroad -exit -no_init $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/floorplan_unstitched.log 2>&1; then \
+	  echo "floorplan-check: the bad case $(FLOORPLAN_UNSTITCHED) passed"; exit 1; fi
+	@grep -q '^FAIL chains .* 1 spare flops apart, 1 unstitched u_stray' $(LAYOUT_DIR)/logs/floorplan_unstitched.log \
+	  && grep -q '^PASS chain_balance' $(LAYOUT_DIR)/logs/floorplan_unstitched.log \
+	  || { echo "floorplan-check: the unstitched scan flop did not fail the chains"; exit 1; }
+	@echo "floorplan-check: the bad cases failed as they must"
 
 # -----------------------------------------------------------------------------
 # Layout picture of the placed design, as the README shows it

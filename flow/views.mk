@@ -64,5 +64,15 @@ $(VIEWS_DONE): | $(FINAL_DONE)
 	echo "views: $(VIEWS_DIR) written in $$((SECONDS - start)) s"
 	touch $@
 
+# -----------------------------------------------------------------------------
+# Spare cell map
+# -----------------------------------------------------------------------------
+# The views stage empties the folder first, so the map is written after it.
+SPARE_MAP := $(VIEWS_DIR)/$(DESIGN)_spares.csv
+
+.PHONY: spare-map
+spare-map: $(VIEWS_DONE)
+	python3 scripts/spare_map.py $(FINAL_DIR)/$(DESIGN).def $(SPARE_MAP)
+
 .PHONY: views
-views: $(VIEWS_DONE)
+views: $(VIEWS_DONE) spare-map

@@ -451,9 +451,16 @@ proc clock_port {iterm} {
   return ""
 }
 
-set scan_flops 0
+# Spare flops stay off the chains with their inputs tied low
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match ${scan_flop_to}x* [[$inst getMaster] getName]]} {
+  if {![string match ${scan_flop_to}x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -494,6 +501,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     incr length
     lappend clocks [clock_port [$item findITerm CLK]]
     set last [$item getName]
+    set stitched($last) $index
     set net  [[$item findITerm QN] getNet]
     if {$net eq "NULL" || $length > $scan_flops} {
       lappend chain_fault "chain $index has an open output at $last"
@@ -508,8 +516,29 @@ for {set index 0} {$index < $chain_count} {incr index} {
   incr on_chain $length
 }
 
-result [expr {[llength $lengths] == $chain_count && [llength $chain_fault] == 0 && $plain_flops == 0 && $on_chain == $scan_flops && $scan_flops > 0}] chains \
-  "[llength $lengths] chains hold $on_chain of $scan_flops scan flops, $plain_flops plain flops [lrange $chain_fault 0 3]"
+set unstitched {}
+set spares_on_chain {}
+foreach inst [$block getInsts] {
+  if {![string match ${scan_flop_to}x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match $spare_prefix* $name]} {
+    if {[info exists stitched($name)]} {
+      lappend spares_on_chain $name
+    }
+  } elseif {![info exists stitched($name)]} {
+    lappend unstitched $name
+  }
+}
+set spares_off [expr {$spare_flops - [llength $spares_on_chain]}]
+puts "INFO spare_flops $spares_off spare scan flops off the chains, [llength $spares_on_chain] on them [lrange $spares_on_chain 0 3]"
+
+set chains_ok [expr {[llength $lengths] == $chain_count && [llength $chain_fault] == 0 && $plain_flops == 0}]
+set chains_ok [expr {$chains_ok && $on_chain == $scan_flops && $scan_flops > 0}]
+set chains_ok [expr {$chains_ok && [llength $unstitched] == 0 && [llength $spares_on_chain] == 0}]
+result $chains_ok chains \
+  "[llength $lengths] chains hold $on_chain of $scan_flops scan flops, $plain_flops plain flops, $spare_flops spare flops apart, [llength $unstitched] unstitched [lrange $unstitched 0 3] [lrange $chain_fault 0 3]"
 
 set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 set balanced 0

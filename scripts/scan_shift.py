@@ -11,6 +11,7 @@ import gate_sim
 
 ROOT          = gate_sim.ROOT
 BENCH         = os.path.join(ROOT, "tests", "gate", "scan_shift_tb.sv")
+SETTINGS      = os.path.join(ROOT, "flow", "settings.tcl")
 CHAINS        = 16
 CORE_CHAINS   = 15
 BALANCE_LIMIT = 0.10
@@ -158,6 +159,37 @@ def bypass_flop(text, chain, pins, spans, folder):
     return copy
 
 
+# The second flop of a chain is cut out: the third takes its scan input and
+# its own scan input is tied low, so the trace must find it off the chains.
+def cut_flop(text, chain, pins, spans, folder):
+    if len(chain["flops"]) < 3:
+        fail("scan_shift: the chain to cut holds fewer than three flops")
+    cut, after = chain["flops"][1], chain["flops"][2]
+    edits = {after: escaped(pins[cut]["SI"]), cut: "1'b0"}
+    for name in sorted(edits, key=lambda flop: spans[flop][0], reverse=True):
+        start, end = spans[name]
+        body, count = re.subn(r"\.SI\s*\([^()]*\)", lambda _: f".SI({edits[name]})", text[start:end])
+        if count != 1:
+            fail(f"scan_shift: cannot cut the chain at {name}")
+        text = text[:start] + body + text[end:]
+    copy = os.path.join(folder, "unstitched.v")
+    with open(copy, "w") as handle:
+        handle.write(text)
+    print(f"scan_shift: planted fault, {cut} cut out of its chain in {copy}")
+    return copy
+
+
+def spare_prefix():
+    try:
+        with open(SETTINGS) as handle:
+            match = re.search(r"^set\s+spare_prefix\s+(\S+)\s*$", handle.read(), re.M)
+    except OSError as error:
+        fail(f"scan_shift: cannot read {SETTINGS}: {error.strerror}")
+    if not match:
+        fail(f"scan_shift: {SETTINGS} sets no spare_prefix")
+    return match.group(1)
+
+
 def escaped(net):
     if re.match(r"^[A-Za-z_][\w$]*(\[\d+\])?$", net):
         return net
@@ -187,11 +219,22 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--bypass", type=int, metavar="CHAIN",
                         help="plant a fault: the second flop of CHAIN skips the first")
+    parser.add_argument("--unstitch", type=int, metavar="CHAIN",
+                        help="plant a fault: the second flop of CHAIN is cut out of the chain")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
+    prefix = spare_prefix()
 
-    text, cells, pins, spans, loads, drivers = read_netlist(options.netlist)
-    scan_flops = sum(1 for cell in cells.values() if SCAN_FLOP.match(cell))
+    netlist = options.netlist
+    text, cells, pins, spans, loads, drivers = read_netlist(netlist)
+    if options.unstitch is not None:
+        chains, _ = trace_chains(cells, pins, loads, drivers)
+        netlist = cut_flop(text, chains[options.unstitch], pins, spans, options.folder)
+        text, cells, pins, spans, loads, drivers = read_netlist(netlist)
+
+    # Spare flops stay off the chains with their inputs tied low
+    spares = {name for name, cell in cells.items() if SCAN_FLOP.match(cell) and name.startswith(prefix)}
+    scan_flops = sum(1 for cell in cells.values() if SCAN_FLOP.match(cell)) - len(spares)
     plain_flops = sum(1 for cell in cells.values() if PLAIN_FLOP.match(cell))
     chains, faults = trace_chains(cells, pins, loads, drivers)
 
@@ -200,6 +243,15 @@ def main():
         print(f"scan_shift: chain {index:2d}  {chain['length']:5d} flops  {chain['domain']:8s}  "
               f"inverts {chain['invert']} ({chain['inverters']} inverters)")
     traced = not faults and min(chain["length"] for chain in chains) >= 2
+
+    stitched = {flop for chain in chains for flop in chain["flops"]}
+    unstitched = sorted(name for name, cell in cells.items()
+                        if SCAN_FLOP.match(cell) and name not in spares and name not in stitched)
+    print(f"scan_shift: {len(spares - stitched)} spare flops off the chains, {len(spares & stitched)} on them")
+    if spares & stitched:
+        faults.append(f"spare flops on the chains: {' '.join(sorted(spares & stitched)[:4])}")
+    if unstitched:
+        faults.append(f"{len(unstitched)} scan flops neither stitched nor spare: {' '.join(unstitched[:4])}")
 
     on_chains = sum(chain["length"] for chain in chains)
     if on_chains != scan_flops or plain_flops:
@@ -222,8 +274,11 @@ def main():
     if not traced:
         fail("scan_shift: the chains do not trace from scan_in to scan_out, so no shift was simulated")
 
+    # The cut leaves every chain whole, so only the trace can see it
+    if options.unstitch is not None:
+        fail("scan_shift: the cut is judged on the trace alone, so no shift was simulated")
+
     # Shift simulation
-    netlist = options.netlist
     if options.bypass is not None:
         netlist = bypass_flop(text, chains[options.bypass], pins, spans, options.folder)
     plan = os.path.join(options.folder, "scan_chain_plan.sv")

@@ -2,11 +2,7 @@
 # lielupe_ce.toml
 # Sign-off configuration of the channel estimator macro
 # -----------------------------------------------------------------------------
-include = "signoff/lielupe_ce.limits.toml"
-design  = "design.json"
-
-# cfg_clk is core_clk divided by two at the source, with rising edges aligned
-related_clocks = [["core_clk", "cfg_clk"]]
+include = ["signoff/lielupe_ce.limits.toml", "signoff/lielupe_ce_common.toml"]
 
 # -----------------------------------------------------------------------------
 # Built files
@@ -15,99 +11,6 @@ related_clocks = [["core_clk", "cfg_clk"]]
 synth = "build/lielupe_ce/synth/synth.v"
 def   = "build/lielupe_ce/final/lielupe_ce.def"
 gds   = "build/lielupe_ce/final/lielupe_ce.gds"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-[[macro]]
-name = "fakeram_256x128"
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# -----------------------------------------------------------------------------
-# Scan ports in functional mode
-# -----------------------------------------------------------------------------
-# The chains carry no data in func, and half a core_clk period keeps them timed
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 0.508]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.508]
-
-# -----------------------------------------------------------------------------
-# Shift mode ports
-# -----------------------------------------------------------------------------
-# The tester drives and strobes every port at 40% of the 10 ns shift period
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-# Registers are word-aligned and at most 16 bits wide, so the two low address
-# bits, the upper half of the write data and its two byte strobes are unread.
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]",
-             "s_axi_awaddr[1]",
-             "s_axi_araddr[0]",
-             "s_axi_araddr[1]",
-             "s_axi_wstrb[2]",
-             "s_axi_wstrb[3]",
-             "s_axi_wdata[16]",
-             "s_axi_wdata[17]",
-             "s_axi_wdata[18]",
-             "s_axi_wdata[19]",
-             "s_axi_wdata[20]",
-             "s_axi_wdata[21]",
-             "s_axi_wdata[22]",
-             "s_axi_wdata[23]",
-             "s_axi_wdata[24]",
-             "s_axi_wdata[25]",
-             "s_axi_wdata[26]",
-             "s_axi_wdata[27]",
-             "s_axi_wdata[28]",
-             "s_axi_wdata[29]",
-             "s_axi_wdata[30]",
-             "s_axi_wdata[31]"]
-reason = "AXI4-Lite registers are word-aligned and hold at most 16 bits, so these address, data and strobe bits are not decoded"
-
-# -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-# The ready outputs take the second stage and the domain reset a third, so
-# the synchronizer proper is the first two stages of reset_sync.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["core_rst_n", "cfg_rst_n"]
-stages = 2
-modes  = ["func"]
-reason = "raw resets are asynchronous at the pins and enter reset_sync"
-
-# -----------------------------------------------------------------------------
-# Scan, added after synthesis
-# -----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_en", "scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped to scan cells after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
 
 # -----------------------------------------------------------------------------
 # Interface held from release 1.0
@@ -136,6 +39,10 @@ built     = "build/lielupe_ce/views/lielupe_ce_*.lib"
 [[rebuilt]]
 committed = "views/lielupe_ce_*.sdc"
 built     = "build/lielupe_ce/views/lielupe_ce_*.sdc"
+
+[[rebuilt]]
+committed = "views/lielupe_ce_spares.csv"
+built     = "build/lielupe_ce/views/lielupe_ce_spares.csv"
 
 # -----------------------------------------------------------------------------
 # Release 1.1 power target
