@@ -26,6 +26,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 .PHONY: synth
 synth: $(SYNTH_DONE)
@@ -33,8 +34,9 @@ synth: $(SYNTH_DONE)
 # -----------------------------------------------------------------------------
 # Sign-off runs
 # -----------------------------------------------------------------------------
-SIGNOFF_JOBS   := 8
+SIGNOFF_JOBS   := 7
 SIGNOFF_OUT    := build/signoff
+ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 
 # A whole run with SIGNOFF_RECORD=--record writes runs/signoff.csv, which the
@@ -171,7 +173,7 @@ spare-report-fault: $$(FINAL_DONE)
 spare-report: spare-report-fault
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF)
 
-PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report spare-report
+PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report spare-report eco-patch-fault
 SIGNOFF_SCRIPTS := project-checks
 
 .PHONY: project-checks
@@ -210,6 +212,8 @@ check:
 # Full sign-off, outside continuous integration
 # -----------------------------------------------------------------------------
 # The project's own sign-off scripts add their targets to SIGNOFF_SCRIPTS.
+# The ECO variant of eco/rehearsal.eco is signed off beside the release, in
+# a run of its own that starts with it and is printed after it.
 .PHONY: signoff
 signoff: tools-check
 	$(MAKE) synth
@@ -217,8 +221,15 @@ signoff: tools-check
 	$(MAKE) $(FINAL_DONE)
 	$(MAKE) views
 	$(MAKE) equiv-synth
+	$(MAKE) metal-eco
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$(DESIGN)-eco.log 2>&1 & \
+	eco_run=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	wait $$eco_run || status=1; \
+	echo "signoff: the ECO variant's run, from $(SIGNOFF_OUT)/$(DESIGN)-eco.log"; \
+	cat $(SIGNOFF_OUT)/$(DESIGN)-eco.log; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || status=1; \
 	done; \

@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# eco.mk
+# Metal-only ECO stage on the released layout
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+ECO_DIR        := $(BUILD_ROOT)/eco
+ECO_PATCH      ?= eco/rehearsal.eco
+ECO_BAD_NEW    := eco/bad_not_spare.eco eco/bad_pin.eco
+ECO_BAD_USED   := eco/bad_used_gate.eco eco/bad_used_flop.eco
+ECO_THREADS    ?= $(LAYOUT_THREADS)
+
+# The stage reads the released database with its fill and the parasitics
+# that the final stage timed it with.
+ECO_START      := $(LAYOUT_DIR)/final.odb
+ECO_SPEF       := $(LAYOUT_DIR)/vt_recovery.spef
+
+eco_env = PLATFORM_DIR=$(PLATFORM_DIR) \
+          RESULTS_DIR=$(abspath $(1)) \
+          REPORTS_DIR=$(abspath $(1))/reports \
+          THREADS=$(ECO_THREADS) \
+          SDC_FILE=$(abspath constraints/func.sdc) \
+          PYTHON_EXE=$(PYTHON_EXE) \
+          ECO_START=$(2) \
+          ECO_SPEF=$(abspath $(ECO_SPEF)) \
+          ECO_PATCH=$(abspath $(3))
+
+# -----------------------------------------------------------------------------
+# ECO build variant
+# -----------------------------------------------------------------------------
+# The stamp follows the patch, the stage's scripts and the release's final
+# stamp, so a new release or a changed patch redoes the ECO.
+ECO_INPUTS := flow/metal_eco.tcl flow/eco.mk flow/gds_merge.py $(ECO_PATCH) $(LAYOUT_COMMON)
+ECO_HASH   := $(call content_hash,$(ECO_INPUTS),$(notdir $(FINAL_DONE)) $(PNR_VERSION) $(ECO_THREADS))
+ECO_DONE   := $(ECO_DIR)/done.$(ECO_HASH)
+
+$(ECO_DONE): | $(FINAL_DONE)
+	@test -n "$(PNR)" || { echo "eco: PNR, the place-and-route command that runs one Tcl script and exits, is not set"; exit 1; }
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/reports
+	@start=$$SECONDS; \
+	$(call eco_env,$(ECO_DIR),$(abspath $(ECO_START)),$(ECO_PATCH)) $(PNR) flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/metal_eco.log; echo "eco: failed, see $(ECO_DIR)/metal_eco.log"; exit 1; }; \
+	grep -h '^metal_eco:\|^stage \|^gds_merge:' $(ECO_DIR)/metal_eco.log; \
+	echo "eco: took $$((SECONDS - start)) s"
+	touch $@
+
+.PHONY: metal-eco
+metal-eco: $(ECO_DONE)
+
+# -----------------------------------------------------------------------------
+# Patch check, with one bad patch for each refusal
+# -----------------------------------------------------------------------------
+# A spare in use exists only once a patch has gone in, so those two bad
+# patches run on the ECO's own database and the others on the release.
+.PHONY: eco-patch-fault
+eco-patch-fault: $(ECO_DONE)
+	@status=0; \
+	for patch in $(ECO_BAD_NEW) $(ECO_BAD_USED); do \
+	  case " $(ECO_BAD_USED) " in *" $$patch "*) start=$(abspath $(ECO_DIR))/lielupe_ce.odb ;; *) start=$(abspath $(ECO_START)) ;; esac; \
+	  name=$$(basename $$patch .eco); \
+	  mkdir -p $(ECO_DIR)/fault/$$name/reports; \
+	  if $(call eco_env,$(ECO_DIR)/fault/$$name,$$start,$$patch) $(PNR) flow/metal_eco.tcl > $(ECO_DIR)/fault/$$name.log 2>&1; then \
+	    echo "eco-patch-fault: $$patch was accepted"; status=1; continue; fi; \
+	  expected=$$(sed -n 's/^# Refusal: //p' $$patch); \
+	  if ! grep -q "^metal_eco: refused $$name.eco line [0-9]*: $$expected" $(ECO_DIR)/fault/$$name.log; then \
+	    echo "eco-patch-fault: $$patch failed without the refusal '$$expected'"; status=1; continue; fi; \
+	  grep -h '^metal_eco: refused' $(ECO_DIR)/fault/$$name.log; \
+	done; \
+	test $$status -eq 0 && echo "eco-patch-fault: every bad patch was refused as it must be"
