@@ -305,10 +305,70 @@ R6's project checks outline-final and clock-report failed because the disk
 filled up during that run, and both passed when they were run again on
 R6's database. R6 wrote no record that was kept.
 
+Worst paths of R7
+=================
+
+The table below gives the worst setup and hold path of R7 in each mode at
+each corner, from the sign-off timing reports. Setup in func mode at SS
+and hold at FF are the release figures. Skew is the difference of the
+launch and capture clock arrivals on the path.
+
+=====  ======  =====  =======================================  =====================================  =========  ====================
+Mode   Corner  Check  Startpoint                               Endpoint                               Slack      Dominant stage
+=====  ======  =====  =======================================  =====================================  =========  ====================
+func   SS      setup  u_front_end.u_cov_unit.product_high[18]  u_front_end.u_cov_unit.g_parity[0]     +21.0 ps   covariance sum, skew
+                                                               .g_sum[1].sum[27]
+func   TT      setup  eq_req_addr[4]                           u_weight_sram[2].u_sram.addr_q[7]      +182.2 ps  port budget
+func   FF      setup  eq_req_addr[4]                           u_weight_sram[3].u_sram.addr_q[1]      +255.9 ps  port budget
+shift  SS      setup  eq_req_addr[2]                           u_weight_sram[1].u_sram.addr_q[1]      +5,470 ps  port budget
+shift  TT      setup  eq_req_addr[4]                           u_weight_sram[2].u_sram.addr_q[7]      +5,625 ps  port budget
+shift  FF      setup  eq_req_addr[4]                           u_weight_sram[3].u_sram.addr_q[1]      +5,699 ps  port budget
+func   SS      hold   u_solve_engine.u_regfile.g_context[1]    u_solve_engine.u_regfile.g_context[0]  +35.4 ps   scan hop, skew
+                      .g_entry[5].value[31]                    .g_entry[7].value[31] (SI)
+func   TT      hold   s_axi_awaddr[8]                          u_cfg_regs.write_index[6]              +18.9 ps   input hold, OCV
+func   FF      hold   u_track_sram[2].u_sram.wdata_q[0]        u_track_sram[1].u_sram.rdata[25] (SI)  +7.9 ps    scan hop, skew
+=====  ======  =====  =======================================  =====================================  =========  ====================
+
+The shift mode reports the same hold paths with the same slacks at every
+corner, because both modes time the scan inputs of the flops.
+
+The worst setup path at SS moved from the record field rounding of R4
+(+23.3 ps) to the covariance unit. The product register's clock arrives at
+315.8 ps. Its 100 ps of clock to output and 20 cells of full adders, the
+saturation compare (OR4, XNOR2, OR5) and the last sum bit bring the data to
+1,196 ps, about 780 ps of logic. The capture register stands behind the
+parity gate of its sum bank, and its clock arrives at 250.5 ps, 65 ps
+before the launch clock, of which 11.2 ps come back as reconvergence
+pessimism. The launch clock is late because it passes the second-level
+tree net that also drives the eight SRAM clock gates, where the slew is
+64 ps against 28 ps on its sibling net (*Port register clock arrival of
+release 1.1*).
+
+At TT and FF the internal paths have room, and the equalizer address is
+worst. Its input delay of 460 ps counts from the reference register, and
+12 SLVT cells of decode and arbitration, one more gate and a hold buffer
+(about 300 ps at TT) choose the weight SRAM and its address before addr_q,
+whose clock arrives 27.5 ps before the reference register's on the path.
+In the shift mode the same
+port has its 4.0 ns input delay in a 10 ns period, and at SS the path
+passes a rebuffer that drives eight loads at 132 ps of slew.
+
+Both worst hold paths of core_clk are scan hops from QN straight to SI. At
+FF the write data bank of u_track_sram[2] hands the chain to the read data
+bank of u_track_sram[1], whose clock comes 39.9 ps later through the
+third-level buffer below the loaded net. Hold repair met it with its 10 ps
+margin, and sign-off reads 2.1 ps less. At SS the capture clock of the
+register file hop is 70.7 ps later than the launch clock, against 105 ps of
+clock to output. At TT the AXI write address enters with no minimum input
+delay against the reference register of cfg_clk, and the reference's early
+arrival and the capture register's late one are 26 ps apart, against a
+path of one AO32 and one hold buffer.
+
 What failed or went unchecked
 =============================
 
-- The placed cell target of 78,000 was missed (82,986), and stands open.
+- The placed cell target of 78,000 was missed (81,068 on L15 and R7), and
+  stands open.
 - No register holds its complement, and the sign-off rtl check was not run
   on a netlist whose registers do.
 - The SRAM access equality rests on the wrapper bench and the top-level
@@ -316,4 +376,11 @@ What failed or went unchecked
 - Power and every SRAM figure rest on the SRAM's typical-only view and are
   estimates. The power check charges the fixed access power in every
   cycle, gated or not.
-- A stronger gate in front of each SRAM was not tried.
+- The SRAM clock gate was resized once, to ICGx3 beside the macro's clock
+  pin (L15). The eight gates then hang on one net of the second tree level,
+  after the tree was balanced without them, and no other tap or driver for
+  them went into the release. What this does to the port registers is
+  recorded in *Port register clock arrival of release 1.1*.
+- The worst paths of R7 were read from the few paths per group that the
+  sign-off reports list. Their causes were judged from the cells and clock
+  arrivals of each path and not measured stage by stage.

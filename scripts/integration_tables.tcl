@@ -1,0 +1,145 @@
+# -----------------------------------------------------------------------------
+# integration_tables.tcl
+# Insertion, skew and clock tree arcs at one corner
+# -----------------------------------------------------------------------------
+
+source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.tcl
+
+proc fail {message} {
+  puts "integration_tables: FAIL, $message"
+  exit 1
+}
+
+foreach name {CLOCK_CORNER CLOCK_DATABASE CLOCK_SPEF VIEWS_DIR SDC_FILE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
+  fail "no corner $corner"
+}
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
+set model       $::env(VIEWS_DIR)/lielupe_ce_func_[string tolower $corner_code].lib
+foreach file [list $::env(CLOCK_DATABASE) $::env(CLOCK_SPEF) $model] {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+  }
+}
+
+read_physical
+read_timing [list $corner $corner_code]
+read_db $::env(CLOCK_DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_parasitics
+read_spef $::env(CLOCK_SPEF)
+
+# -----------------------------------------------------------------------------
+# Registers on port paths
+# -----------------------------------------------------------------------------
+# Clock, reset and scan enable ports carry no budget.
+set skipped {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}
+set inputs  [lmap port [all_inputs] {
+  expr {[get_full_name $port] in $skipped ? [continue] : $port}
+}]
+set port_registers {}
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+  lappend port_registers [get_full_name $cell]
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+  lappend port_registers [get_full_name $cell]
+}
+set port_registers [lsort -unique $port_registers]
+
+# -----------------------------------------------------------------------------
+# Insertion delay and skew
+# -----------------------------------------------------------------------------
+# Late arrivals at every register clock pin, SRAM macros included, as the
+# clock report measures them.
+set row          $corner_code
+set worst_offset 0.0
+set worst_clock  ""
+set worst_pin    ""
+foreach clock {core_clk cfg_clk} {
+  set arrivals      {}
+  set port_arrivals {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    foreach pin [get_pins -of_objects $register -filter "is_clock"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival > 1e20} {
+        fail "$corner [get_full_name $pin] has no clock arrival"
+      }
+      lappend arrivals $arrival
+      if {[get_full_name $register] in $port_registers} {
+        lappend port_arrivals [list [get_full_name $pin] $arrival]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0 || [llength $port_arrivals] == 0} {
+    fail "$corner $clock has no register or no port register"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  foreach entry $port_arrivals {
+    lassign $entry pin arrival
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > abs($worst_offset) || $worst_pin eq ""} {
+      set worst_offset $offset
+      set worst_clock  $clock
+      set worst_pin    $pin
+    }
+  }
+  append row [format "  %.1f / %.1f / %.1f  %.1f" $low $mean $high [expr {$high - $low}]]
+  puts [format "integration_tables: %s %s registers %d, port registers %d" \
+    $corner_code $clock [llength $arrivals] [llength $port_arrivals]]
+}
+append row [format "  %+.1f (%s)" $worst_offset $worst_clock]
+puts "integration_tables: $corner_code worst port register $worst_pin"
+
+# -----------------------------------------------------------------------------
+# Clock tree arcs of the timing model
+# -----------------------------------------------------------------------------
+# The model is read as text because the place-and-route session links the
+# block's netlist, not its model. The first rising value is at zero slew.
+set channel [open $model]
+set text    [read $channel]
+close $channel
+
+set arcs $corner_code
+foreach clock {core_clk cfg_clk} {
+  if {![regexp -indices "pin\\(\"$clock\"\\)" $text found]} {
+    fail "$model has no pin $clock"
+  }
+  set start [lindex $found 1]
+  if {[regexp -indices -start $start {\n\s*pin\(} $text next]} {
+    set block [string range $text $start [lindex $next 0]]
+  } else {
+    set block [string range $text $start end]
+  }
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"}]
+    if {![regexp $pattern $block all template table]} {
+      fail "$model has no rising $type on $clock"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"}]
+    if {![regexp $pattern $text all index]} {
+      fail "$model has no template $template"
+    }
+    if {[lindex [split $index ,] 0] != 0} {
+      fail "$model template $template starts at slew [lindex [split $index ,] 0], not 0"
+    }
+    lappend values [format "%.2f" [lindex [split $table ,] 0]]
+  }
+  append arcs "  [join $values { / }]"
+}
+
+# -----------------------------------------------------------------------------
+# Table rows
+# -----------------------------------------------------------------------------
+puts "integration_tables: insertion $row"
+puts "integration_tables: arcs $arcs"
+puts "integration_tables: $corner_code PASS"
