@@ -449,3 +449,98 @@ whole sign-off run of release 1.1.
        clock pin. The earlier macro clock also cut the hold buffers to
        1,433.
      - Run. L15 and the electrical check of R7.
+
+Reading of release 1.1 and the release 1.2 plan
+===============================================
+
+Release 1.2 adds spare cells to the base layers and a metal-only ECO stage,
+and keeps the function and the interface of release 1.1. A reading of what
+landed for 1.1 and of the 1.2 plan found the cases in the table below. The
+layout and sign-off runs are listed in the run table, and the ECO runs in
+*Metal-only ECO rehearsal on spare cells*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-35
+     - The 1.1 record gave L14's 82,986 placed cells for the missed cell
+       target, where the release figure is L15's 81,068, and said that a
+       stronger SRAM gate was not tried, while L15 is that gate.
+     - low
+     - The record gives 81,068 cells and names the ICGx3 gate of L15.
+     - Read. *Release 1.1 power and area recovery*, section on what
+       failed.
+   * - DR-36
+     - The 1.1 record had no worst-path table for R7, so its +21.0 ps of
+       setup had no cause.
+     - low
+     - The record lists R7's worst setup and hold paths by mode and corner
+       with their cause. The worst setup path at SS runs through the
+       covariance unit's adder and saturation logic into a register behind
+       a clock gate.
+     - Read. R7's sign-off timing reports.
+   * - DR-37
+     - The 1.1 closing figures compared the worst port register of R7 at
+       FF (+26.1 ps) with 1.0's SS figure (17.6 ps). Compared at the same
+       corner, 1.1 moved from 9.3 to 26.1 ps at FF and from 10.8 to 25.3
+       ps at TT, against the plan's 30 ps.
+     - medium
+     - The port register record compares R4 and R7 corner by corner and
+       finds the cause, the eight SRAM gates on one second-level tree net.
+       A driver of their own for the gates brought the worst port register
+       to about 11 ps at every corner, at a cost in hold slack.
+     - Run. The clock reports of R4 and R7 and the trial in *Port register
+       clock arrival of release 1.1*.
+   * - DR-38
+     - The integration notes gave the insertion delay, skew and clock tree
+       arc tables of R2, while the chip reads the views of the current
+       release.
+     - medium
+     - scripts/integration_tables.tcl prints every figure of those tables
+       from a release's final database and views, and each table names the
+       release run it comes from.
+     - Run. The script gave R2's tables from R4 to the last digit.
+   * - DR-39
+     - The scan stitch stops on a flop clocked from a tie cell, and the
+       floorplan and scan shift checks fail on a scan flop off the chains,
+       so spare flops would stop the flow and fail both checks.
+     - high
+     - The stitch and both checks pass over cells with the spare prefix and
+       count the spare flops apart. Both checks still fail on a scan flop
+       that is neither stitched nor a spare.
+     - Run. L16 stitched 18,200 flops with 132 spare flops apart, and the
+       new bad cases of floorplan-check and scan-shift fail.
+   * - DR-40
+     - A dont_touch cell refuses a new connection, so spares with
+       dont_touch could not be rewired by an ECO, and Vt recovery would
+       swap a spare, whose open output has no path and so the most slack.
+     - high
+     - The ECO stage clears dont_touch on each spare that its patch uses,
+       which also marks the spare as used, and on a tie net only around a
+       disconnect. Vt recovery passes over dont_touch cells and spares.
+     - Run. E1 rewired four spares, and L16's spares stayed RVT.
+   * - DR-41
+     - A frozen start or an ECO file that names the router's database
+       cannot be read by the sign-off command, which reads DEF.
+     - medium
+     - The ECO configuration names the ECO's DEF and GDS under [files] and
+       the release's final DEF, built in the same make run, as its frozen
+       start.
+     - Run. E3 ran the frozen, placement and routing checks on those
+       files.
+   * - DR-42
+     - The release 1.1 cell figure held with no margin, while spares placed
+       before repair move the repair and hold buffer counts, and the sign-off
+       count of placed cells includes the spares.
+     - medium
+     - The held figure is 81,900 placed cells without spares, 1.1's 81,068
+       and 1%. The spare report counts the cells without spares and the
+       spares apart, and fails above that figure.
+     - Run. The spare report of L16 (80,727 cells without spares) and its
+       planted faults.

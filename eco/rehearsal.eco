@@ -6,29 +6,27 @@
 # -----------------------------------------------------------------------------
 # Register clone on a spare flop
 # -----------------------------------------------------------------------------
-# Register file bit value[1] of entry 5, context 1, drives seven pins of
-# four OA332 gates and the next scan input. Its D pin has 291 ps of setup
-# and 68 ps of hold slack, its QN pin 439 and 59, and spare_b4_1_sdfh_0
-# stands 3 um west of it. The clone shares the D net and the clock leaf, and
-# takes the four pins of _100455_ and _110896_, about 32 um north. The scan
-# input and the other gates stay on the original. The clone's SE and SI stay
-# on the cluster's tie net, so it captures D in both modes and sits on no
-# scan chain.
+# Register file bit value[1] of entry 5, context 1, drives seven functional
+# pins and the scan input of value[10], the next flop of its chain on the
+# same clock leaf. spare_b4_1_sdfh_0 stands 3 um west of it. The clone takes
+# the same D, clock leaf, scan enable and scan input, so it holds the same
+# value in both modes, and it takes the scan input of value[10].
+# The functional loads stay on the original on purpose. This register has no
+# reset, so a clone powers up apart from it, and a functional load on the
+# clone would differ from the RTL in the first cycle.
 use        spare_b4_1_sdfh_0
 net        eco_clone_qn
 disconnect spare_b4_1_sdfh_0/D
 connect    spare_b4_1_sdfh_0/D    _052360_
 disconnect spare_b4_1_sdfh_0/CLK
 connect    spare_b4_1_sdfh_0/CLK  clknet_leaf_3__019350_
+disconnect spare_b4_1_sdfh_0/SE
+connect    spare_b4_1_sdfh_0/SE   scan_en_leaf_210_net
+disconnect spare_b4_1_sdfh_0/SI
+connect    spare_b4_1_sdfh_0/SI   _006194_
 connect    spare_b4_1_sdfh_0/QN   eco_clone_qn
-disconnect _100455_/A2
-connect    _100455_/A2            eco_clone_qn
-disconnect _100455_/A3
-connect    _100455_/A3            eco_clone_qn
-disconnect _110896_/A2
-connect    _110896_/A2            eco_clone_qn
-disconnect _110896_/A3
-connect    _110896_/A3            eco_clone_qn
+disconnect u_solve_engine.u_regfile.g_context\[1\].g_entry\[5\].value\[10\]$_DFF_P_/SI
+connect    u_solve_engine.u_regfile.g_context\[1\].g_entry\[5\].value\[10\]$_DFF_P_/SI  eco_clone_qn
 
 # -----------------------------------------------------------------------------
 # AND2 rebuilt as NAND2 and INV, with a BUF on one branch
