@@ -28,6 +28,7 @@ LAYOUT_NAMES = {
     "port":       re.compile(r"^(input|output)\d+$"),
     "scan":       re.compile(r"^scan_en_(root|branch_\d+|leaf_\d+)$"),
     "repair":     re.compile(r"^(rebuffer|load_slew|split|wire|max_length|place|buffer)\d+$"),
+    "spare":      re.compile(r"^spare_\w+$"),
 }
 
 UNIT_ORDER = ["u_front_end", "u_solve_engine", "u_weight_buffer",
@@ -370,6 +371,8 @@ def classify(netlist, clock_drivers):
         kind = layout_kind(instance)
         if cell.startswith("fakeram"):
             label = "macros"
+        elif kind == "spare":
+            label = "spare cells"
         elif physical_kind(cell):
             label = physical_kind(cell)
         elif cell.startswith(FLOP_PREFIXES):
@@ -601,7 +604,7 @@ POWER_HEADER = ["Cells", "Internal", "Switching", "Leakage", "Fixed", "Total", "
 
 CLASS_ORDER = ["flip-flops", "flop-output inverters", "clock gates", "clock tree buffers and inverters",
                "hold buffers", "port buffers", "scan enable buffers", "repair buffers and inverters",
-               "other buffers", "other inverters", "other logic", "tie cells", "macros",
+               "other buffers", "other inverters", "other logic", "tie cells", "spare cells", "macros",
                "tap", "fill", "decap"]
 
 
@@ -705,6 +708,8 @@ def count_table(args, netlist, classes, masters):
     physical = sum(counts.get(kind, 0) for kind in PHYSICAL_PREFIXES.values())
     placed = sum(counts.values()) - physical - counts.get("macros", 0)
     rows.append(["standard cells, no macros or physical-only cells", f"{placed:,}"])
+    if "spare cells" in counts:
+        rows.append(["of them without spare cells", f"({placed - counts['spare cells']:,})"])
     rows.append(["All instances", f"{sum(counts.values()):,}"])
     table(f"The cells of {args.title} are counted by class below.", ["Class", "Cells"], rows)
 
