@@ -76,3 +76,48 @@ spare-map: $(VIEWS_DONE)
 
 .PHONY: views
 views: $(VIEWS_DONE) spare-map
+
+# -----------------------------------------------------------------------------
+# Measured tables of the integration notes
+# -----------------------------------------------------------------------------
+# Every figure of the notes' measured tables comes from the views, the final
+# layout or the sign-off run's report, one corner a session where timing is
+# involved. INTEGRATION_SIGNOFF names the output folder of that run.
+INTEGRATION_DIR     ?= $(BUILD_ROOT)/integration
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
+INTEGRATION_TABLES  := $(INTEGRATION_DIR)/tables.txt
+INTEGRATION_CORNERS := slow typical fast
+
+INTEGRATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
+                  RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+                  REPORTS_DIR=$(abspath $(INTEGRATION_DIR)) \
+                  THREADS=$(VIEWS_THREADS) \
+                  SDC_FILE=$(abspath constraints/func.sdc) \
+                  VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+# One session: its command, the name of its log and the prefix of its lines
+integration_session = $(1) > $(INTEGRATION_DIR)/$(2).log 2>&1 \
+  || { tail -5 $(INTEGRATION_DIR)/$(2).log; echo "integration-tables: $(2) failed, see $(INTEGRATION_DIR)/$(2).log"; status=1; }; \
+  grep -h '^$(3):' $(INTEGRATION_DIR)/$(2).log >> $(INTEGRATION_TABLES) || true
+
+.PHONY: integration-tables
+integration-tables: $(VIEWS_DONE)
+	rm -rf $(INTEGRATION_DIR)
+	mkdir -p $(INTEGRATION_DIR)
+	@status=0; \
+	$(call integration_session,python3 scripts/abstract_pins.py $(VIEWS_DIR)/$(DESIGN).lef,abstract,abstract_pins); \
+	for corner in $(INTEGRATION_CORNERS); do \
+	  $(call integration_session,$(INTEGRATION_ENV) CLOCK_CORNER=$$corner CLOCK_DATABASE=$(abspath $(VIEWS_DATABASE)) CLOCK_SPEF=$(abspath $(VIEWS_SPEF)) $(PNR) scripts/integration_tables.tcl,clock_$$corner,integration_tables); \
+	  $(call integration_session,$(INTEGRATION_ENV) PORT_CORNER=$$corner PORT_DESIGN=$(abspath $(VIEWS_DATABASE)) PORT_SPEF=$(abspath $(VIEWS_SPEF)) $(PNR) scripts/port_slack.tcl,port_database_$$corner,port_slack); \
+	  $(call integration_session,$(INTEGRATION_ENV) PORT_CORNER=$$corner PORT_DESIGN=$(abspath $(FINAL_DIR))/$(DESIGN).def PORT_SPEF=$(abspath $(VIEWS_SPEF)) openroad -no_init -no_splash -exit scripts/port_slack.tcl,port_def_$$corner,port_slack); \
+	done; \
+	for model in func_ss:slow func_tt:typical func_ff:fast shift_ss:slow; do \
+	  $(call integration_session,MODEL_SOURCE=$(abspath $(VIEWS_DIR))/$(DESIGN)_$${model%%:*}.lib MODEL_CORNER=$${model##*:} MODEL_NETLIST=$(abspath $(VIEWS_DIR))/$(DESIGN).v MODEL_WORK=$(abspath $(INTEGRATION_DIR)) sta -no_init -no_splash -exit scripts/model_pins.tcl,model_$${model%%:*},model_pins); \
+	done; \
+	for corner in slow fast; do \
+	  $(call integration_session,$(INTEGRATION_ENV) MODEL_SOURCE=$(abspath $(FINAL_DIR))/$(DESIGN).def MODEL_SPEF=$(abspath $(VIEWS_SPEF)) MODEL_CORNER=$$corner openroad -no_init -no_splash -exit scripts/model_pins.tcl,model_def_$$corner,model_pins); \
+	done; \
+	$(call integration_session,python3 scripts/model_gap.py $(INTEGRATION_TABLES),model_gap,model_gap); \
+	$(call integration_session,python3 scripts/signoff_figures.py $(INTEGRATION_SIGNOFF),signoff,signoff_figures); \
+	cat $(INTEGRATION_TABLES); \
+	test $$status -eq 0 && echo "integration-tables: $(INTEGRATION_TABLES) written"

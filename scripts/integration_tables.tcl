@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # integration_tables.tcl
-# Insertion, skew and clock tree arcs at one corner
+# Outline, insertion, skew and clock tree arcs, one corner
 # -----------------------------------------------------------------------------
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.tcl
@@ -138,8 +138,30 @@ foreach clock {core_clk cfg_clk} {
 }
 
 # -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+set top    [ord::get_db_block]
+set scale  [expr {double([$top getDbUnitsPerMicron])}]
+set die    [$top getDieArea]
+set core   [$top getCoreArea]
+set die_width   [expr {[$die dx] / $scale}]
+set die_height  [expr {[$die dy] / $scale}]
+set core_width  [expr {[$core dx] / $scale}]
+set core_height [expr {[$core dy] / $scale}]
+set offsets [list \
+  [expr {([$core xMin] - [$die xMin]) / $scale}] [expr {([$core yMin] - [$die yMin]) / $scale}] \
+  [expr {([$die xMax] - [$core xMax]) / $scale}] [expr {([$die yMax] - [$core yMax]) / $scale}]]
+if {$die_width <= 0 || $core_width <= 0} {
+  fail "the database has no die or core area"
+}
+set outline [format "die %.2f x %.2f um, core %.2f x %.2f um, core offset %s um (west south east north), aspect %.3f (core)" \
+  $die_width $die_height $core_width $core_height \
+  [join [lmap offset $offsets {format %.2f $offset}] " "] [expr {$core_height / $core_width}]]
+
+# -----------------------------------------------------------------------------
 # Table rows
 # -----------------------------------------------------------------------------
+puts "integration_tables: outline $outline"
 puts "integration_tables: insertion $row"
 puts "integration_tables: arcs $arcs"
 puts "integration_tables: $corner_code PASS"
