@@ -128,7 +128,7 @@ for row, (label, key) in enumerate(entries):
 
 # Texts keep their size in pixels, so an unseen box holds room for them
 room_layer = picture_layout.layer(104, 0)
-canvas.shapes(room_layer).insert(db.Box(left, die.bottom, left + int(70.0 / source.dbu), die.top))
+canvas.shapes(room_layer).insert(db.Box(left, die.bottom, left + int(110.0 / source.dbu), die.top))
 
 # Picture
 colors = {f"{index + 1}/0": color for index, (_, _, color) in enumerate(kinds)}
