@@ -34,7 +34,7 @@ synth: $(SYNTH_DONE)
 # -----------------------------------------------------------------------------
 # Sign-off runs
 # -----------------------------------------------------------------------------
-SIGNOFF_JOBS   := 7
+SIGNOFF_JOBS   := 8
 SIGNOFF_OUT    := build/signoff
 ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
@@ -212,8 +212,9 @@ check:
 # Full sign-off, outside continuous integration
 # -----------------------------------------------------------------------------
 # The project's own sign-off scripts add their targets to SIGNOFF_SCRIPTS.
-# The ECO variant of eco/rehearsal.eco is signed off beside the release, in
-# a run of its own that starts with it and is printed after it.
+# The ECO variant of eco/rehearsal.eco is signed off after the release.
+# The two runs go one after the other, because side by side they outgrew
+# the machine's 47 GB and the kernel stopped the second.
 .PHONY: signoff
 signoff: tools-check
 	$(MAKE) synth
@@ -224,12 +225,8 @@ signoff: tools-check
 	$(MAKE) metal-eco
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/$(DESIGN)-eco.log 2>&1 & \
-	eco_run=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	wait $$eco_run || status=1; \
-	echo "signoff: the ECO variant's run, from $(SIGNOFF_OUT)/$(DESIGN)-eco.log"; \
-	cat $(SIGNOFF_OUT)/$(DESIGN)-eco.log; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || status=1; \
 	done; \
