@@ -19,46 +19,37 @@ specified in *Lielupe-CE interface*, and the floorplan and budgets in
 *Lielupe-CE plan*. This document gives what the chip must provide and what
 it can rely on.
 
-Measured figures come from the final database of run R2, a clean checkout
-of commit 07810c3, as read back in *Hand-off views of the final layout: read
-back*. R2's sign-off was stopped before it ended, so the figures that only
-the sign-off command and the project's own checks give come from sign-off
-run R3 (commit dc33cff). R3 changed only simulation-only code, and its
-synthesized netlist, final database, final DEF, final netlist and
-extraction are byte for byte those of R2, with a GDS that differs only in
-its time stamps. Each table names its source in its last column or in the
-sentence that introduces it.
+Measured figures come from release run R9, ``make signoff`` from a clean
+clone of the release 1.2 commit, and from ``make integration-tables`` on its
+build folder, which reads the final layout, the hand-off views and the
+sign-off report of that run. Each table names its source in its last column
+or in the sentence that introduces it.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 gates the clock of each SRAM and of the SRAM wrappers' banks,
-and keeps the block's function, ports, pins and outline. The sign-off
-frozen check of R6 compares ports, pin shapes and the die and core with the
-final DEF of release 1.0, and the LEF abstract of release 1.1 has the same
-pins and obstructions as that of 1.0, so the chip's reservation and the 1.0
-LEF stay valid.
+Release 1.2 keeps the function, the ports, the pins and the outline of
+release 1.1 and adds what a late functional fix needs. The sign-off frozen
+check compares ports, pin shapes and the die and core with the final DEF of
+release 1.0, so the chip's reservation and the LEF abstract of release 1.0
+stay valid.
 
-What changes for the chip is listed below. Sections that name R2 or R3
-give figures of release 1.0, and the views in ``views/`` supersede them
-where they differ.
+What changes for the chip is listed below.
 
-* Workload power at TT falls from 73.5 mW to 49.0 mW (R7, an
-  estimate).
-* The LEF abstract, the Liberty models and the SDC views of the release
-  are kept in ``views/``. The GDS, the netlists and the SPEF are built by
-  ``make views``.
-* Gated branches make the clock tree deeper. The table below gives the
-  clock tree arcs of the release 1.1 models at zero input slew, in ps, from
-  ``views/``. The core_clk maximum is about 29 ps later at SS than in 1.0.
+* The base layers carry 858 spare cells in 66 clusters (`Spare cells`_).
+  They are tied off and on no scan chain or clock tree, and their 116.4 um²
+  are 0.86% of the standard-cell area of release 1.1.
+* A metal-only ECO path can change the function on the released base layers
+  (`ECOs`_). An ECO delivers new metal and via layers, a new netlist and
+  new parasitics, and leaves the LEF abstract as it is.
+* Every measured table of these notes is of release run R9. The clock tree
+  arcs of the timing models moved against those of release 1.1, so the
+  chip must read them from this release's views.
 
-======  =====================  =====================
-Corner  core_clk min / max     cfg_clk min / max
-======  =====================  =====================
-SS      229.67 / 305.61        271.80 / 282.33
-TT      170.82 / 221.36        191.36 / 198.80
-FF      138.36 / 183.61        145.04 / 150.83
-======  =====================  =====================
+Release 1.1 gated the clock of each SRAM and of the SRAM wrappers' banks,
+which made the clock tree deeper, and cut the workload power at TT from
+73.5 mW to 49.0 mW (sign-off run R7, an estimate). Its LEF abstract has the
+same pins and obstructions as that of release 1.0.
 
 Outline and pins
 ================
@@ -68,15 +59,16 @@ Outline
 
 The block is a rectangle of class BLOCK with its origin at the lower left
 corner of the die. The abstract has no SYMMETRY statement, and the pin map
-below holds for orientation R0. The outline is given in the table below.
+below holds for orientation R0. The outline is given in the table below,
+from R9's final database.
 
 =================  ==========================  ==============
 Item               Value                       Source
 =================  ==========================  ==============
-Die                204.12 x 233.01 um          R2
-Core               199.80 x 228.69 um          R2
-Core offset        2.16 um on every side       R2
-Aspect ratio       1.145 (core)                R2
+Die                204.12 x 233.01 um          R9
+Core               199.80 x 228.69 um          R9
+Core offset        2.16 um on every side       R9
+Aspect ratio       1.145 (core)                R9
 =================  ==========================  ==============
 
 The eight SRAMs stand in one row along the south edge of the core, 84 um
@@ -86,7 +78,7 @@ Pin map
 -------
 
 Every signal pin is a rectangle that touches the die edge, on the layer
-given in the table below, as R2's abstract places it. Positions are the pin
+given in the table below, as R9's abstract places it. Positions are the pin
 centres, measured along the edge from the origin. The south edge has no pin.
 
 =====  ===================  ====  =====  ====================  ===========  ================
@@ -119,7 +111,7 @@ Supply pins
 
 The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide, running
 from y = 2.151 to 230.859 um. The chip's grid connects to them from above.
-Their positions in R2's abstract are given in the table below.
+Their positions in R9's abstract are given in the table below.
 
 =====  ======  ==========================================
 Net    Straps  Left edge of each strap (um)
@@ -132,7 +124,9 @@ Blockages and routing layers
 ----------------------------
 
 The abstract obstructs M1 to M9 over the whole die and leaves open only each
-pin, grown by its layer's minimum spacing. No routing layer is left free over
+pin, grown by its layer's minimum spacing. In R9's abstract that leaves
+one rectangle each on M1 to M3, M7 and M8, and 567, 145, 297 and 22
+rectangles on M4, M5, M6 and M9. No routing layer is left free over
 the block, so the chip routes around it. The only signal that crosses the
 block is the pass-through bus, inside it on M6. The abstract has no antenna
 values, so the chip's antenna check does not see the gate area behind the
@@ -142,31 +136,32 @@ Static IR drop
 --------------
 
 The specification limits static IR drop to 3% per rail, with each SRAM
-counted at 3.5 mW while accessed, and R3 held the block within it. Sign-off
+counted at 3.5 mW while accessed, and R9 held the block within it. Sign-off
 feeds each supply net over its block pins, the M9 straps, so the share
 assumed at the block's pins is zero. The chip's own drop to the straps adds
 to the block's and must come out of the chip's share of the supply budget.
-If both levels share the specification's 3%, R3 leaves the chip the share in
+If both levels share the specification's 3%, R9 leaves the chip the share in
 the table below.
 
 =====  ===========  ===============  ======
 Rail   Block drop   Left to 3%       Source
 =====  ===========  ===============  ======
-VDD    1.69%        1.31%            R3
-VSS    1.43%        1.57%            R3
+VDD    1.25%        1.75%            R9
+VSS    1.09%        1.91%            R9
 =====  ===========  ===============  ======
 
-The supply must deliver the power in the table below, which R3's sign-off
+The supply must deliver the power in the table below, which R9's sign-off
 gives for the workload run of the testbench (test=workload) in func mode at
-TT. The SRAM figure is what the macro's typical Liberty view states, so the
-total is an estimate.
+TT. The SRAM figure is what the macro's typical Liberty view states plus the
+specification's 3.5 mW for each SRAM, which the power check charges in every
+cycle, so the total is an estimate.
 
 ======================  ========  ======
 Part                    Power     Source
 ======================  ========  ======
-Whole block             73.5 mW   R3
-Eight SRAMs             50.2 mW   R3
-Leakage, whole block    1.10 mW   R3
+Whole block             48.9 mW   R9
+Eight SRAMs             29.6 mW   R9
+Leakage, whole block    1.08 mW   R9
 ======================  ========  ======
 
 Clocks
@@ -199,32 +194,37 @@ Insertion delay and skew
 ------------------------
 
 The insertion delay from each clock pin to the block's registers is given in
-the table below, in ps, as ``scripts/clock_report.tcl`` measures it on R2's
-final database with its final extraction (late arrivals, one corner a
-session). R3's own clock report, a project check of its sign-off, gave every
-figure the same. Skew is the spread over all registers of the clock, and the
-last column gives the port register farthest from the mean.
+the table below, in ps, as ``scripts/integration_tables.tcl`` measures it on
+R9's final database with its final extraction (late arrivals at every
+register and SRAM clock pin, one corner a session). Skew is the spread over
+all registers of the clock, and the last column gives the port register
+farthest from the mean. The spare flops have their clock tied low and are
+not counted.
 
 ======  ===========================  =====  ===========================  =====  =====================
 Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
 ======  ===========================  =====  ===========================  =====  =====================
-SS      268.1 / 286.9 / 307.2        39.1   303.1 / 304.0 / 304.7        1.6    -17.6 (core_clk)
-TT      198.3 / 209.2 / 222.9        24.6   211.4 / 212.4 / 213.1        1.6    -10.8 (core_clk)
-FF      155.9 / 166.0 / 176.9        21.0   159.0 / 160.1 / 160.7        1.7    -9.3 (core_clk)
+SS      225.4 / 299.2 / 323.1        97.6   303.5 / 305.5 / 306.6        3.2    +23.9 (core_clk)
+TT      158.9 / 218.2 / 240.9        82.0   212.0 / 213.9 / 215.0        3.0    +22.7 (core_clk)
+FF      121.5 / 173.0 / 194.5        73.1   159.8 / 161.7 / 162.8        3.0    +21.6 (core_clk)
 ======  ===========================  =====  ===========================  =====  =====================
+
+The core_clk minimum is the clock pin of an SRAM, whose clock gate stands
+beside the macro. The worst port register is a second-stage register of the
+pass-through bus at every corner.
 
 The timing models carry the clock tree as min_clock_tree_path and
 max_clock_tree_path arcs. Their rising values at zero input slew are given in
-the table below, in ps, from R2's models. The chip's tree
-must allow for this insertion when it balances the block's clock pins
-against the registers that talk to the block.
+the table below, in ps, as the same script reads them from R9's func models.
+The chip's tree must allow for this insertion when it balances the block's
+clock pins against the registers that talk to the block.
 
 ======  =====================  =====================
 Corner  core_clk min / max     cfg_clk min / max
 ======  =====================  =====================
-SS      226.59 / 276.86        271.78 / 281.31
-TT      169.42 / 201.87        190.86 / 197.57
-FF      134.67 / 161.33        144.23 / 149.24
+SS      190.73 / 290.15        271.51 / 282.58
+TT      135.08 / 217.96        191.02 / 199.01
+FF      104.43 / 177.46        144.71 / 151.04
 ======  =====================  =====================
 
 Resets
@@ -288,61 +288,63 @@ Measured against the budgets
 ----------------------------
 
 The worst slack of each interface against these budgets, in func mode, is
-given in the table below in ps. The first figure of each pair is OpenSTA's
-on R2's final DEF with its final extraction, the second the router's own
-timer on R2's final database. Both read ``constraints/func.sdc`` of commit
-07810c3.
+given in the table below in ps, as ``scripts/port_slack.tcl`` measures it
+one corner a session. The first figure of each pair is OpenSTA's on R9's
+final DEF with its final extraction, the second the router's own timer on
+R9's final database. Both read ``constraints/func.sdc`` of the release.
 
 ==================  ===============  ===============  =============
 Interface           Setup, SS        Hold, FF         Source
 ==================  ===============  ===============  =============
-DMRS input          185.3 / 182.2    17.7 / 16.6      R2
-dmrs_ready          329.6 / 296.9    90.3 / 75.7      R2
-pt_in               226.9 / 223.8    12.4 / 11.3      R2
-pt_out              173.9 / 141.1    65.4 / 48.3      R2
-Equalizer inputs    39.6 / 33.7      15.9 / 14.6      R2
-Equalizer outputs   248.5 / 215.6    57.5 / 40.4      R2
-AXI4-Lite inputs    545.4 / 545.1    11.0 / 10.6      R2
-AXI4-Lite outputs   671.5 / 666.0    54.3 / 51.5      R2
-scan_in             284.7 / 281.6    29.6 / 28.6      R2
-scan_out            195.4 / 162.6    59.8 / 37.2      R2
-Resets              960.2 / 960.3    not timed        R2
+DMRS input          199.3 / 194.7    9.6 / 11.9       R9
+dmrs_ready          227.6 / 195.6    136.4 / 115.9    R9
+pt_in               231.1 / 226.4    4.1 / 6.4        R9
+pt_out              96.0 / 64.0      68.0 / 47.5      R9
+Equalizer inputs    30.5 / 22.2      11.5 / 13.6      R9
+Equalizer outputs   212.6 / 180.7    63.7 / 43.2      R9
+AXI4-Lite inputs    547.5 / 547.0    10.5 / 10.3      R9
+AXI4-Lite outputs   683.1 / 682.9    55.9 / 52.7      R9
+scan_in             112.3 / 107.6    6.1 / 8.5        R9
+scan_out            125.8 / 94.0     61.5 / 34.9      R9
+Resets              958.7 / 958.7    not timed        R9
 ==================  ===============  ===============  =============
 
 The two timers refer the port delays to different registers near the mean.
 For an output, OpenSTA also takes that register's late arrival at setup and
 its early arrival at hold, which is the optimistic side of each, and the
 router's timer takes the other side. The output slacks therefore read up to
-33 ps lower at setup and 23 ps lower at hold in the router's timer, and the
-inputs up to 6 ps lower. Sign-off runs OpenSTA.
+32 ps lower at setup and 27 ps lower at hold in the router's timer. The
+inputs differ by up to 8.3 ps at setup and 2.4 ps at hold. Sign-off runs
+OpenSTA with its own extraction.
 
 At the pins, from the timing models
 -----------------------------------
 
 The table below gives the worst figure of each interface at the block's pins
-in ps, from R2's func models, read in OpenSTA with propagated
-clocks, zero input slew and 4 fF on every output. Setup and hold are referred
-to the clock edge at the block's clock pin, and clock-to-output runs from
-that edge to the output pin, with the chip's 5% on-chip variation applied to
-the model's delay arcs (see `Using the timing models`_).
+in ps, from R9's func models, as ``scripts/model_pins.tcl`` reads them in
+OpenSTA with propagated clocks, zero input slew and 4 fF on every output.
+Setup and hold are referred to the clock edge at the block's clock pin, and
+clock-to-output runs from that edge to the output pin, with the chip's 5%
+on-chip variation applied to the model's delay arcs (see `Using the timing
+models`_).
 
-==================  ===================  =========  =========  =========
-Interface           Figure               SS         TT         FF
-==================  ===================  =========  =========  =========
-DMRS input          setup / hold         105 / 161  55 / 129   28 / 111
-pt_in               setup / hold         -53 / 186  -58 / 147  -57 / 126
-Equalizer inputs    setup / hold         210 / 178  139 / 136  105 / 113
-AXI4-Lite inputs    setup / hold         36 / 224   12 / 160   -1 / 121
-scan_in             setup / hold         20 / 195   -1 / 141   -16 / 116
-dmrs_ready          clock-to-output      433 - 518  307 - 358  234 - 269
-pt_out              clock-to-output      378 - 573  270 - 405  209 - 311
-Equalizer outputs   clock-to-output      360 - 549  258 - 382  201 - 287
-AXI4-Lite outputs   clock-to-output      389 - 508  269 - 345  200 - 253
-scan_out            clock-to-output      390 - 554  274 - 396  206 - 306
-==================  ===================  =========  =========  =========
+==================  ===============  ===============  ===============  ===============
+Interface           Figure           SS               TT               FF
+==================  ===============  ===============  ===============  ===============
+DMRS input          setup / hold     88.1 / 171.8     40.2 / 137.5     14.5 / 118.7
+pt_in               setup / hold     -64.1 / 199.6    -65.5 / 155.3    -63.3 / 132.5
+Equalizer inputs    setup / hold     211.1 / 190.8    140.6 / 141.3    109.3 / 117.0
+AXI4-Lite inputs    setup / hold     33.2 / 220.5     8.8 / 158.8      -2.7 / 122.5
+scan_in             setup / hold     78.2 / 199.4     33.0 / 147.0     9.5 / 122.2
+dmrs_ready          clock-to-output  534.4 - 627.7    372.3 - 434.1    279.8 - 324.6
+pt_out              clock-to-output  384.7 - 659.0    274.0 - 458.0    211.5 - 346.5
+Equalizer outputs   clock-to-output  378.3 - 592.6    268.8 - 410.2    207.2 - 307.3
+AXI4-Lite outputs   clock-to-output  393.3 - 496.5    272.1 - 339.5    202.6 - 249.8
+scan_out            clock-to-output  384.8 - 631.3    274.7 - 444.3    207.8 - 337.8
+==================  ===============  ===============  ===============  ===============
 
 Each clock-to-output entry gives the least early and the largest late figure
-of the interface. R2's shift model at SS gives the same figures as its func
+of the interface. R9's shift model at SS gives the same figures as its func
 model at SS.
 
 Using the timing models
@@ -350,16 +352,30 @@ Using the timing models
 
 Each corner's model was written in a session with only that corner loaded,
 so the FF model holds the fast clock-to-output, and from the mode's SDC
-without its driving cells. On R2 the port's driving cell moved the late
-clock-to-output of eq_rsp_data[43], the latest output at SS, by 16.5 ps,
-from 548.8 to 565.3 ps, so the chip adds its own drivers when it times the
-block. The models' setup and hold checks include the block's on-chip
-variation. Their delay arcs do not, and the chip must apply its own
+without its driving cells. The chip therefore adds its own drivers when it
+times the block. The models' setup and hold checks include the block's
+on-chip variation. Their delay arcs do not, and the chip must apply its own
 ``set_timing_derate -cell_delay`` (the block's sign-off uses 1.05 late and
-0.95 early) to them as to any cell. So read, R2's SS and FF models agree
-with its full database within 0.7 ps on the paths compared. The figures hold for propagated clocks. With an ideal
-clock OpenSTA also takes the model's clock tree delay off its checks
-(226.6 ps at SS for dmrs_sos on R2's model).
+0.95 early) to them as to any cell. The figures hold for propagated clocks.
+With ideal clocks OpenSTA also takes the model's clock tree delay off its
+checks.
+
+The same script times the full final DEF with its extraction and the
+block's own derates under the same plain constraints, and
+``scripts/model_gap.py`` sets the two side by side. The table below gives
+the result on R9 at SS and FF in ps, with the two effects named above.
+
+==================================================  ========  ========
+Figure                                              SS        FF
+==================================================  ========  ========
+Largest gap, model against DEF, 20 figures          7.1       1.9
+Largest gap on the optimistic side of the model     0.1       0.1
+Latest output, later with BUFx2 on the clock port   18.4      8.2
+Worst DMRS input setup, ideal against propagated    190.7     104.4
+==================================================  ========  ========
+
+The largest gap is at the equalizer inputs, hold at SS and setup at FF, on
+which the model asks for more than the full layout needs.
 
 DMRS input and pass-through bus
 ===============================
@@ -380,8 +396,9 @@ configuration. Its first register stage stands in the column at the west end
 of the SRAM row and its second in the column at the east end, and it has no
 reset and no enable. The equalizer must account for these two cycles in its
 element timing. In the shift mode both stages are part of the scan chains,
-so pt_out carries scan data. The gate-level check on R3's final netlist
-found pt_out equal to pt_in two cycles earlier in all 999 cycles checked.
+so pt_out carries scan data. The pass-through latency check of R9, a
+gate-level simulation of its final netlist, found pt_out equal to pt_in two
+cycles earlier in every cycle checked.
 
 Equalizer port and records
 ==========================
@@ -412,7 +429,7 @@ equalizer port*, and no run has measured the margin at the top level.
 The latency from an RB's last DMRS element to its strobe must stay within the
 specification's limit of 256 cycles without equalizer reads of the same SRAM,
 and the plan budgets 192 to 254 cycles. The top-level latency run
-(test=latency) measured at most 242 cycles on the current RTL. An equalizer
+(test=latency) of R9's sign-off measured at most 242 cycles. An equalizer
 read wins the SRAM over a record write. The write then waits at most 4 cycles
 a word, and the four words of a record lie in one SRAM, so reads of that SRAM
 in every cycle can add up to 16 cycles to the latency. The equalizer's element
@@ -443,39 +460,33 @@ Chains
 
 The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0],
 stitched by location and reordered by clock leaf after the clock tree is
-built. The reorder keeps each chain's flops. Their lengths, traced in R2's
-final netlist from each scan_in to its scan_out, are given in the table
-below. The chains hold all 18,200 flops of the block, each once.
+built. The reorder keeps each chain's flops. Their lengths, traced by R9's
+scan shift check in its final netlist from each scan_in to its scan_out,
+are given in the table below. The chains hold all 18,200 functional flops
+of the block, each once. The 132 spare flops are on no chain.
 
 =========  ========  ===========  ======
 Chains     Clock     Flops each   Source
 =========  ========  ===========  ======
-0 to 14    core_clk  1,204-1,207  R2
-15         cfg_clk   128          R2
+0 to 14    core_clk  1,204-1,207  R9
+15         cfg_clk   128          R9
 =========  ========  ===========  ======
 
 In the shift mode scan_en is 1 and both clocks run at 100 MHz. Every flop is
 an SDFH scan flop, whose QN output inverts the data along the chain, and the
 pattern generator must take the inversion from the netlist. scan_en must be
-0 in the functional mode, and scan_out must not be used there. R3's final
+0 in the functional mode, and scan_out must not be used there. R9's final
 netlist shifted all sixteen chains in the project's scan shift check.
 
 scan_en timing
 --------------
 
 Both signed-off modes hold scan_en constant, so the models carry no arc for
-it and sign-off does not time its changes. The router's timer on R2's final
-database, with the shift SDC less its case analysis and the change referred
-to the clock edge at the pins, gives the needs in the table below, in ps. A
-tester that changes scan_en 4.0 ns after a clock edge meets both at SS and
-FF. TT was not timed.
-
-======  ===========================  ========================  ====================
-Corner  Settled before a clock edge  Held after a clock edge   Latest arrival at SE
-======  ===========================  ========================  ====================
-SS      986                          195                       1,033
-FF      474                          120                       498
-======  ===========================  ========================  ====================
+it and sign-off does not time its changes. The needs of a scan_en change
+(settle time before a clock edge, hold time after it, latest arrival at the
+flops' SE pins) were last measured by hand on the final database of release
+1.0. No script of the project measures them, and the clock tree changed in
+release 1.1, so no figure is given for release 1.2.
 
 Estimates
 =========
@@ -485,7 +496,7 @@ of a path through an SRAM is an estimate. In the timing models these are the
 minimum period of each clock, which internal paths set, and any check or arc
 whose path touches an SRAM. The port paths in the tables above start or end
 at flip-flops of the block, and the worst of each interface passes through
-no SRAM. The power and IR-drop figures of R3 rest on the same view and are
+no SRAM. The power and IR-drop figures of R9 rest on the same view and are
 estimates too. The sign-off constraints give the SRAM's delays twice the
 on-chip variation of the standard cells to cover part of this.
 
@@ -511,6 +522,7 @@ lielupe_ce_physical.v           netlist of every placed cell with supply connect
 lielupe_ce_ss.spef, _tt, _ff    parasitics of the final extraction, one file per corner
 lielupe_ce_func.sdc             constraints of the functional mode
 lielupe_ce_shift.sdc            constraints of the shift mode
+lielupe_ce_spares.csv           spare cells of the base layers, one a line
 ==============================  ==========================================================
 
 The kit's extraction rules hold one RC corner, so the three SPEF files carry
@@ -518,3 +530,104 @@ the same parasitics. The SDC views refer every port delay to the register
 nearest the mean clock arrival, by name, where the project's SDC finds that
 register when it is read. The specification, the C reference model and the
 testbench come with the views.
+
+Spare cells
+===========
+
+The base layers of release 1.2 carry spare cells for a metal-only fix. They
+stand in 66 clusters of 13 cells. 48 clusters form a grid of 8 columns and
+6 rows over the logic band, named b0_0 at the south-west to b7_5 at the
+north-east, and 18 stand beside the SRAMs, three in each of the columns c0
+(west end) to c5 (east end), named c0_0 to c5_2 from south to north. The grid is spaced so that every
+register lies within 20 um of a cluster (*Lielupe-CE plan*, section *Spare
+cells*). The cells of one cluster are listed in the table below.
+
+=========  =====================  =====
+Kind       Cell                   Count
+=========  =====================  =====
+sdfh       SDFHx1_ASAP7_75t_R     2
+inv        INVx2_ASAP7_75t_R      2
+aoi22      AOI22x1_ASAP7_75t_R    1
+oai22      OAI22x1_ASAP7_75t_R    1
+and2       AND2x2_ASAP7_75t_R     1
+nand2      NAND2x1_ASAP7_75t_R    1
+or2        OR2x2_ASAP7_75t_R      1
+nor2       NOR2x1_ASAP7_75t_R     1
+xor2       XOR2x2_ASAP7_75t_R     1
+buf        BUFx2_ASAP7_75t_R      1
+tielo      TIELOx1_ASAP7_75t_R    1
+=========  =====================  =====
+
+The tie cell's net holds every spare input of its cluster low, the flops'
+clock, data, scan input and scan enable included, and every spare output is
+open. The spares are RVT. They are on no scan chain and no clock tree, and
+the scan shift check counts the 132 spare flops apart.
+
+``make views`` writes the spare map ``lielupe_ce_spares.csv`` beside the
+other views, by ``scripts/spare_map.py`` from the final DEF. Its first line
+names the generator, and each further line gives one spare in the columns
+below, sorted by cluster and kind.
+
+===========  ==========================================================
+Column       Content
+===========  ==========================================================
+name         instance name, ``spare_`` followed by cluster, kind, index
+kind         function, as in the table above
+cell         library cell
+cluster      cluster name, b or c followed by column and row
+x_um, y_um   origin of the cell in um
+orientation  placement orientation
+===========  ==========================================================
+
+A fix takes its spares by name from the map, from a cluster near the cells
+that it changes, and checks the slack at the pins that it moves before the
+patch is written. A spare is in use once a patch has connected it. The
+patch check refuses a combinational spare whose dont_touch is clear, and
+any spare with an input off its cluster's tie net or a net on its output,
+so a later patch cannot take a spare that an earlier one used.
+
+ECOs
+====
+
+A metal-only ECO changes the function on the released base layers. The fix
+is written as a patch file in ``eco/``, with one command a line, as listed
+in the table below. Names are written as the database spells them.
+
+==============================  ================================================
+Command                         Effect
+==============================  ================================================
+``use SPARE``                   takes a spare cell and clears its dont_touch
+``net NAME``                    creates a new signal net
+``disconnect INSTANCE/PIN``     takes the pin off its net
+``connect INSTANCE/PIN NET``    puts a free pin on an existing or new net
+==============================  ================================================
+
+A spare input sits on its cluster's tie net, so it is disconnected before it
+is connected. The ECO is built by the command below on the released final
+database.
+
+::
+
+    make metal-eco ECO_PATCH=eco/<fix>.eco
+
+The stage checks the whole patch before the first edit, and refuses it with
+one line naming the patch line when it names a cell that is no spare, a
+spare in use, a missing pin or net, or a supply. It then makes the edits,
+reroutes the touched nets, and fails when the router leaves a violation or
+any instance moved, changed size or was added or removed. It writes the
+database, DEF, netlist, extracted SPEF and merged GDS of the ECO to ``eco/``
+in the build folder.
+
+The ECO has its own sign-off configuration, ``signoff/lielupe_ce_eco.toml``,
+with the limits of the release and a frozen table that holds the base
+layers, ports, pins and outline to the release's final DEF. ``make
+signoff`` builds the ECO of ``ECO_PATCH`` and runs that configuration on it
+after the release run.
+
+The chip receives from an ECO a new GDS whose base layers equal the
+release's, a new netlist and new SPEF files. The LEF abstract does not
+change. The timing models and SDC views are built by ``make views`` from
+the release's final layout only, so the views of an ECO database are not
+built by make yet, and the chip must time an ECO from its netlist and SPEF
+until they are.
+

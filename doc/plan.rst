@@ -517,7 +517,8 @@ after tape-out needs new metal and via masks only. They stand in clusters,
 one at the centre of each cell of a grid of 8 columns and 6 rows over the
 logic band, and three in each channel and end column beside the SRAMs, 66
 clusters in all. The band grid is 24.98 um by 24.12 um and the channel rows
-are 28 um apart, so every register lies within 20 um of a cluster.
+are 28 um apart, so every register lies within 20 um of a cluster. The
+spare report of sign-off run R9 found the farthest at 17.3 um.
 
 The kinds follow the functions that the synthesized netlist of release 1.1
 uses most, counted without drive strength and flavour in the table below.
@@ -542,9 +543,10 @@ clusters are 858 cells and 116.4 um2, 0.86% of the standard-cell area of
 release 1.1. All spares are RVT, as the slack of a late fix does not
 justify leakage before it.
 
-The spares stage inserts the clusters after global placement, each cell
-fixed on a legal site within 3.5 um of its grid point, so that the
-legalizer and the later stages settle the logic round them. Each name starts
+The spares stage inserts the clusters after global placement. A cluster's
+cells are fixed on free sites of the rows nearest its grid point, filling
+3.5 um of a row centred on the point before the next row takes the rest, so
+that the legalizer and the later stages settle the logic round them. Each name starts
 with ``spare_`` and names its cluster, as in ``spare_b3_2_nand2_0``. The
 combinational spares, the tie cells and the tie nets carry dont_touch, set
 after their supply pins are joined, so that repair, Vt recovery and fill
