@@ -514,8 +514,9 @@ layout and sign-off runs are listed in the run table, and the ECO runs in
      - The stitch and both checks pass over cells with the spare prefix and
        count the spare flops apart. Both checks still fail on a scan flop
        that is neither stitched nor a spare.
-     - Run. L16 stitched 18,200 flops with 132 spare flops apart, and the
-       new bad cases of floorplan-check and scan-shift fail.
+     - Run. L16 and R9 stitched 18,200 flops with 132 spare flops apart.
+       The scan shift check of R9 and the floorplan check of CI passed, and
+       their new bad cases fail.
    * - DR-40
      - A dont_touch cell refuses a new connection, so spares with
        dont_touch could not be rewired by an ECO, and Vt recovery would
@@ -524,16 +525,16 @@ layout and sign-off runs are listed in the run table, and the ECO runs in
      - The ECO stage clears dont_touch on each spare that its patch uses,
        which also marks the spare as used, and on a tie net only around a
        disconnect. Vt recovery passes over dont_touch cells and spares.
-     - Run. E1 rewired four spares, and L16's spares stayed RVT.
+     - Run. E1, E7 and R9's ECO stage rewired four spares, and the spare
+       report of R9 found all 858 spares RVT.
    * - DR-41
      - A frozen start or an ECO file that names the router's database
        cannot be read by the sign-off command, which reads DEF.
      - medium
      - The ECO configuration names the ECO's DEF and GDS under [files] and
-       the release's final DEF, built in the same make run, as its frozen
+       the release's final DEF, built by the same make call, as its frozen
        start.
-     - Run. E3 ran the frozen, placement and routing checks on those
-       files.
+     - Run. E3 and the frozen check of R10 read those files.
    * - DR-42
      - The release 1.1 cell figure held with no margin, while spares placed
        before repair move the repair and hold buffer counts, and the sign-off
@@ -542,5 +543,13 @@ layout and sign-off runs are listed in the run table, and the ECO runs in
      - The held figure is 81,900 placed cells without spares, 1.1's 81,068
        and 1%. The spare report counts the cells without spares and the
        spares apart, and fails above that figure.
-     - Run. The spare report of L16 (80,727 cells without spares) and its
+     - Run. The spare report of R9 (80,727 cells without spares) and its
        planted faults.
+   * - DR-43
+     - make signoff ran the release's and the ECO variant's sign-off side by
+       side. In R9 they outgrew the machine's 47 GB, and the kernel killed
+       the ECO variant's run after its coverage check, with no verdict.
+     - medium
+     - make signoff runs the two one after the other.
+     - Run. R10 ran the ECO variant's sign-off alone on R9's build. No whole
+       make signoff has run with the new order.

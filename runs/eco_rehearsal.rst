@@ -22,14 +22,22 @@ Run    What ran                                                    Result
 L16    layout to ``make final`` with spares, built by make in      final DEF and netlist equal
        the ECO build folder from commit 59dab92's layout scripts   to a separate build's
        and the ECO settings
-E1     ``make metal-eco`` with ``eco/rehearsal.eco`` on L16        accepted, routed, 166 s
+E1     ``make metal-eco`` with the first patch on L16              accepted, routed, 166 s
 E2     ``make eco-patch-fault``, four bad patches on L16 and E1    all four refused
 E3     sign-off command, ``--only frozen,placement,routing``       3 passed, SIGNOFF PARTIAL
 E4     equivalence of the E1 netlist with the RTL, scan mode       no answer (exit 2), fails
 E5     the same equivalence job on the L16 final netlist           equivalent, 35 s
+E6     sign-off command, ``--only structure,equiv,rtl`` on E1      rtl failed, random runs
+E7     ``make metal-eco`` with the final patch on L16              accepted, routed, 146 s
+E8     sign-off command, ``--only equiv,rtl`` on E7                both passed
+E9     ``make eco-patch-fault`` on L16 and E7                      all four refused
+R9     ``make signoff``, the rehearsal on the release of 5a50263   accepted, routed, 179 s
+R10    the ECO variant's whole sign-off on R9's build, alone       SIGNOFF PASS, 29 checks
 =====  ==========================================================  ==========================
 
-Runs E1 and E2 ran with 4 threads (``LAYOUT_THREADS=4``) as one make call.
+Runs E1, E2, E7 and E9 ran with 4 threads (``LAYOUT_THREADS=4``), and R9
+with the flow's 8. L16 and R9's release have the same final DEF byte for
+byte.
 E3 read a copy of the ECO sign-off configuration whose paths name the build
 folder of these runs in place of ``build/lielupe_ce``. It read the views of
 an earlier run of the stage with the same patch lines, before the patch's
@@ -97,18 +105,30 @@ combinational spare, all within 3 um of the cells they stand for.
 
 - Register file bit ``u_solve_engine.u_regfile.g_context[1].g_entry[5].value[1]``
   is cloned onto ``spare_b4_1_sdfh_0``, 3 um west of it. The clone shares
-  the D net ``_052360_`` and the clock leaf ``clknet_leaf_3__019350_``, and
-  takes four of the seven functional pins (those of ``_100455_`` and
-  ``_110896_``). Its SE and SI stay on the tie net.
+  the D net ``_052360_``, the clock leaf ``clknet_leaf_3__019350_``, the scan
+  enable leaf ``scan_en_leaf_210_net`` and the scan input ``_006194_``, so
+  it holds the original's value in both modes. It takes the scan input of
+  ``value[10]``, the next flop of the chain on the same clock leaf, and the
+  seven functional pins stay on the original.
 - The AND2 ``_090682_`` in the abort counter's next-state logic is rebuilt
   from ``spare_b4_5_nand2_0`` and ``spare_b4_5_inv_0``, which drive its old
   output net, and ``spare_b4_5_buf_0``, which takes one of its two loads on
   a new net. The old gate stays in place with its output open.
 
 Both were chosen for slack at the flow's timer on the release database. The
-flop's D pin had 291 ps of setup and 68 ps of hold slack and its QN pin 439
-and 59, and the AND2's output had 617 and 72. The patch touches 11 nets, 3
-of them new, and the tie nets of clusters b4_1 and b4_5.
+flop's D pin had 291 ps of setup and 68 ps of hold slack, and the AND2's
+output had 617 and 72. The patch touches 13 nets, 3 of them new, among them
+the tie nets of clusters b4_1 and b4_5.
+
+The first patch (E1) moved four functional pins of two OA332 gates to the
+clone and left its scan pins tied. The sign-off rtl check of E6 then found
+``u_solve_engine.u_regfile.lane_read_data[109]`` and ``[37]`` apart from the
+RTL in cycle 0 of its random runs. The register has no reset, and the
+clone powers up apart from the original, so a functional load on the clone
+can see a value that the RTL cannot hold in the first cycle. A clone on the
+scan path alone is function-neutral from the first cycle, and E8 passed.
+A real fix that clones a register without reset must reach the clone's
+loads only after the first write.
 
 Stage
 =====
@@ -129,88 +149,121 @@ settings and the stamp of the release's final stage.
 Results
 =======
 
-E1 accepted the patch, and the router left no violation after three
-iterations. Every one of the 801,688 instances kept its master, place,
-orientation and status. One net that the patch did not touch was rerouted
-by the router (``net3718``). Timing before and after the patch is given in
-the table below, at SS for setup and FF for hold, in ps.
+In R9 the stage accepted the patch, and the router left no violation. Every
+one of the 801,688 instances kept its master, place, orientation and
+status, and the router rerouted no net that the patch did not touch. E1 had
+one such net (``net3718``), and E7 none. The lines below are from R9's
+stage log.
+
+::
+
+   metal_eco: patch rehearsal.eco accepted, 4 spares, 3 new nets, 32 lines
+   metal_eco: router left 0 violations
+   metal_eco: 801688 cells with master, location, orientation and status unchanged
+   metal_eco: 0 untouched nets rerouted by the router:
+
+Timing before and after the patch, at the flow's timer, is given in the
+table below, at SS for setup and FF for hold, in ps. The sign-off figures
+of R9 and R10 follow in the next section.
 
 ==============  ===========  =========  ==========  ========
 Database        Setup worst  Setup TNS  Hold worst  Hold TNS
 ==============  ===========  =========  ==========  ========
-Release (L16)   13.5         0.0        10.1        0.0
-ECO (E1)        13.5         0.0        10.1        0.0
+Release (R9)    13.5         0.0        10.1        0.0
+ECO (R9)        13.5         0.0        10.1        0.0
 ==============  ===========  =========  ==========  ========
 
 After extraction the outputs of the used spares had the slack below, worst
-over both corners.
+over both corners, in ps. The clone's hold is that of its scan hop into
+``value[10]``.
 
 =======================  =====  =====
 Spare                    Setup  Hold
 =======================  =====  =====
-spare_b4_1_sdfh_0        455.6  136.9
+spare_b4_1_sdfh_0        870.3  20.3
 spare_b4_5_nand2_0       600.2  78.8
 spare_b4_5_inv_0         600.2  78.8
 spare_b4_5_buf_0         600.2  88.0
 =======================  =====  =====
 
-The steps of E1 took the times below, on 4 threads.
+The steps of the stage in R9 took the times below, on 8 threads. The GDS
+merge is most of it.
 
 ===============  ======
 Step             Time
 ===============  ======
-load             8.4 s
-patch check      1.7 s
-snapshot         1.0 s
-edits            0.9 s
-global route     1.0 s
-detailed route   4.8 s
-verify           1.9 s
-views            1.6 s
-extract, timing  8.6 s
-GDS merge        135.9 s
+load             9.2 s
+patch check      1.2 s
+snapshot         1.5 s
+edits            0.8 s
+global route     0.7 s
+detailed route   3.5 s
+verify           2.2 s
+views            1.8 s
+extract, timing  5.0 s
+GDS merge        153.2 s
 ===============  ======
 
-Each bad patch of E2 stopped after the load and check, in about 10 s.
+make reported 179 s for the stage. Each bad patch of E2 and E9 stopped
+after the load and check, in about 10 s.
 
-Sign-off subset
-===============
+Sign-off of the ECO variant
+===========================
 
-E3 ran the frozen, placement and routing groups of the ECO configuration on
-the DEF and GDS of E1, with the final DEF of L16 as the frozen start. All
-three passed, with the figures below.
+R9's make signoff ran the ECO variant's sign-off beside the release's, and
+the kernel killed it for memory after its coverage check. R10 ran
+``signoff/lielupe_ce_eco.toml`` again alone on R9's build, with 6 jobs and
+``--record``, and it ended SIGNOFF PASS with 29 checks passed. Antenna,
+rebuilt, levels, faults and record had nothing to judge. Its frozen check
+compared the ECO's DEF with R9's release DEF and gave the figures below.
 
 ==================  =====
 Figure              Value
 ==================  =====
+base_layers         0 changes
+ports               0 changes
+pins                0 changes
+outline             0 changes
 cells_added         0
 cells_removed       0
 cells_resized       0
 cells_moved         0
-nets_rerouted       12
+nets_rerouted       13
 router_violations   0
-wire_length_um      718,094
 ==================  =====
 
-The 12 rerouted nets are the 8 existing nets that the patch touches, its 3
-new nets and ``net3718``, which the stage also counted. The routing check
-noted that nets with a non-default rule were held to the LEF's spacing, not
-to that rule's. The routing check alone took 24 minutes.
+The 13 rerouted nets are the 13 nets that the stage touched. The sign-off
+timing of the ECO variant equals the release's, as given below in ps with
+R9's figures.
+
+============================  ========  ========
+Figure                        R9        R10
+============================  ========  ========
+Setup, func SS                +13.1     +13.1
+Hold, FF                      +5.8      +5.8
+Workload power at TT          48.910    48.910
+Wire length (um)              718,048   718,058
+Timed endpoints               76,126    76,130
+============================  ========  ========
+
+The four new timed endpoints come with the clone flop. The equiv and rtl checks passed, the rtl check with 64 random runs
+of 20,000 cycles, and the gatesim check ran the locked bench on the ECO's
+netlist.
+
+Earlier, E3 ran the frozen, placement and routing groups on E1's files and
+passed them, with 12 nets rerouted (the 8 existing nets that the first
+patch touched, its 3 new nets and ``net3718``).
 
 Equivalence
 ===========
 
-E4 ran the project's equivalence job of the placed netlist on the ECO
-netlist, with scan_en held at 0. The equivalence checker gave no answer after 19 minutes
-(exit 2, INCONCLUSIVE), with 376 registers of the reference left unknown,
-so the function-neutral claim of the patch rests on its construction only.
-E5 ran the same job on the release's final netlist, which it proved
-equivalent in 35 s, so the open result comes from the patch. The likely
-cause is the cloned register. The job lets every register power up in any
-state, and a clone without reset can start apart from its original until the
-first clock edge. No job that pairs the clone with its original was tried.
-The ECO stays unproved until such a job or the sign-off command's own
-equivalence check passes.
+E4 ran the project's equivalence job of the placed netlist on E1's netlist,
+with scan_en held at 0, and it gave no answer after 19 minutes. The same
+job proved the release's final netlist in 35 s (E5). E6 then ran the
+sign-off equiv and rtl checks on E1. equiv passed, and rtl failed in its
+random runs, as the section on the patch describes. The patch was changed,
+and E8 passed both checks on E7. The project's job was not run again on an
+ECO netlist. The sign-off equiv and rtl checks of R10 stand for it.
 
 Not run
 =======
@@ -218,13 +271,12 @@ Not run
 The items below were not run on the ECO, and nothing in this record stands
 for them.
 
-- The whole sign-off of ``signoff/lielupe_ce_eco.toml`` (timing, DRC, LVS,
-  power, bench and equivalence checks). E3 ran three groups only, and
-  ``signoff validate`` read the configuration without running a check.
-- Gate-level simulation and the scan shift check on the ECO netlist. The
-  clone sits on no chain, so scan does not test it, and in shift mode its
-  loads see captured data, not the original's shift data.
-- Antenna repair; the router's own antenna rule is the only one applied.
-- The refusals without a bad patch, listed in the section on the check.
-- A proof of the ECO netlist, which E4 left open (see the section on
-  equivalence).
+- The project's own checks (scan shift, reset unknowns, pass-through
+  latency, Vt report, spare report) run on the release only. The clone's
+  place in the chain was not shifted by simulation.
+- Antenna repair. The kit has no antenna rules.
+- The refusals without a bad patch: a spare named twice, a missing net, a
+  busy pin, a supply pin or net. The script checks them, and none was seen
+  to fail.
+- Timing views of the ECO. ``make views`` builds Liberty and SDC views from
+  the release's final layout only.

@@ -43,6 +43,11 @@ L14    1.0 pins, 5a5529f             GDS           14.4       0      10.0       
 R6     clean checkout of a2a0adc     sign-off      20.2       0      7.3         0         0      13,656 um²
 L15    ICGx3 SRAM gates, 178f564     GDS           15.2       0      10.1        n/a       n/a    n/a
 R7     clean checkout of 4139f60     sign-off      21.0       0      7.9         0         0      13,499 um²
+L16    spares, 0fbb5c1               GDS           13.5       0      10.1        n/a       n/a    n/a
+R8     L16, working tree of 0fbb5c1  sign-off      13.1       0      5.8         0         0      13,559 um²
+T1     L16 and an SRAM gate driver   sign-off      6.0        0      7.0         n/a       n/a    n/a
+R9     clean checkout of 5a50263     sign-off      13.1       0      5.8         0         0      13,559 um²
+R10    ECO variant of R9             sign-off      13.1       0      5.8         0         0      13,559 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -56,6 +61,13 @@ R2 was stopped after its design check failed.
 L11 to L15, R6 and R7 are recorded in *Release 1.1 power and area
 recovery*. R6 failed its electrical check;
 the slack of a layout run is the flow's own at its last stage.
+L16, R8, T1, R9 and R10 are recorded in *Release 1.2 spare cells and
+metal-only ECO*. R8 failed only its rebuilt check, as L16's views had not
+been built, and T1 ran only the slack and clocks checks. R10 is the ECO
+variant of the rehearsal patch on R9's release. R9 ran it beside the
+release's sign-off, where the kernel killed it for memory, and R10 ran it
+again alone on R9's build. The ECO stage's runs E1 to E9 are in *Metal-only ECO rehearsal
+on spare cells*.
 
 Records
 =======
@@ -75,3 +87,9 @@ decided something.
   and SRAM accesses of R5).
 - *Release 1.1 power and area recovery* (SRAM and bank clock gates, the
   SRAM gate's tap, hold, Vt recovery, the held interface and R6).
+- *Port register clock arrival of release 1.1* (the SRAM gates on one tree
+  net, and a driver of their own for them).
+- *Release 1.2 spare cells and metal-only ECO* (spare clusters, cells and
+  power by class, worst paths and R9).
+- *Metal-only ECO rehearsal on spare cells* (the patch format and check, the
+  rehearsal patch, and R10).
