@@ -160,6 +160,21 @@ each cluster. Spare cells are drawn in their own colour.
 .. image:: ../doc/layout_final.png
    :width: 480
 
+The checks that compare or simulate the netlist treat the spares as
+below, as R9 reported them.
+
+- The sign-off equiv check proved 18,208 of 18,208 registers' next states
+  and the rtl check compared 18,208, the same counts as R7's. The 132
+  spare flops drive nothing and are not among them.
+- The rtl check's 64 random runs found no difference, and its gatesim
+  check passed the locked bench on the final netlist from four start
+  states.
+- The structure check found no unlisted constant output, undriven net or
+  unread input, with the spares' tied inputs and open outputs in.
+- The reset-unknowns check of the final netlist found 0 unknown control
+  samples in 662 cycles after reset. The spare flops' clocks are tied, so
+  they hold an unknown value, which reaches no output.
+
 Cells by class
 ==============
 
