@@ -551,5 +551,6 @@ layout and sign-off runs are listed in the run table, and the ECO runs in
        the ECO variant's run after its coverage check, with no verdict.
      - medium
      - make signoff runs the two one after the other.
-     - Run. R10 ran the ECO variant's sign-off alone on R9's build. No whole
-       make signoff has run with the new order.
+     - Run. R10 ran the ECO variant's sign-off alone on R9's build. R11, a
+       whole make signoff from a clean checkout of 80ebc52, ran the two in
+       turn, and both ended SIGNOFF PASS.

@@ -33,11 +33,12 @@ E8     sign-off command, ``--only equiv,rtl`` on E7                both passed
 E9     ``make eco-patch-fault`` on L16 and E7                      all four refused
 R9     ``make signoff``, the rehearsal on the release of 5a50263   accepted, routed, 179 s
 R10    the ECO variant's whole sign-off on R9's build, alone       SIGNOFF PASS, 29 checks
+R11    ``make signoff`` of 80ebc52, release then ECO variant       accepted, 143 s, SIGNOFF PASS
 =====  ==========================================================  ==========================
 
 Runs E1, E2, E7 and E9 ran with 4 threads (``LAYOUT_THREADS=4``), and R9
 with the flow's 8. L16 and R9's release have the same final DEF byte for
-byte.
+byte, and so have R9's and R11's ECO DEFs.
 E3 read a copy of the ECO sign-off configuration whose paths name the build
 folder of these runs in place of ``build/lielupe_ce``. It read the views of
 an earlier run of the stage with the same patch lines, before the patch's
@@ -246,7 +247,10 @@ Wire length (um)              718,048   718,058
 Timed endpoints               76,126    76,130
 ============================  ========  ========
 
-The four new timed endpoints come with the clone flop. The equiv and rtl checks passed, the rtl check with 64 random runs
+The four new timed endpoints come with the clone flop. R11's ECO variant
+run, which followed its release run in one ``make signoff``, gave the same
+frozen figures (13 nets rerouted, no cell added, removed, resized or moved)
+and the same figures as R10. The equiv and rtl checks passed, the rtl check with 64 random runs
 of 20,000 cycles, and the gatesim check ran the locked bench on the ECO's
 netlist.
 

@@ -24,6 +24,7 @@ R8     sign-off of L16, working tree of 0fbb5c1            SIGNOFF FAIL, rebuilt
 T1     L16 and a driver of its own for the SRAM gates      slack passed, setup +6.0, hold +7.0
 R9     ``make signoff SIGNOFF_RECORD=--record``, 5a50263   SIGNOFF PASS, 30 checks
 R10    ECO variant's sign-off on R9's build, run alone     SIGNOFF PASS, 29 checks
+R11    ``make signoff SIGNOFF_RECORD=--record``, 80ebc52   SIGNOFF PASS, 30 and 29 checks
 =====  ==================================================  ==================================
 
 R8 ran every check of the sign-off command on L16 from a copy of the working
@@ -39,8 +40,15 @@ release's run ended SIGNOFF PASS. The two runs outgrew the machine's 47 GB,
 and the kernel killed the ECO variant's run after its coverage check, with
 no verdict. R10 is that run again, ``signoff run
 signoff/lielupe_ce_eco.toml --record`` on R9's build by itself, as the
-Makefile now runs it after the release's (commit 1405d76). No whole ``make
-signoff`` has run with that Makefile.
+Makefile now runs it after the release's (commit 1405d76).
+
+R11 is the whole ``make signoff SIGNOFF_RECORD=--record`` with that
+Makefile, from a clean clone of commit 80ebc52 with an empty home folder.
+It ran the release's sign-off and then the ECO variant's, and both ended
+SIGNOFF PASS. Its 9 project checks passed. R11's final DEF, ECO DEF and
+views equal R9's byte for byte, and its sign-off figures equal R9's and
+R10's, so ``runs/signoff.csv`` did not change. The figures of this record
+are R9's and R10's and stand for R11 too.
 
 Sign-off report
 ===============
@@ -86,7 +94,9 @@ checks ended.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lielupe_ce: 30 passed; not applicable: antenna, levels, faults, record
 
-R10, the ECO variant's run, printed the lines below.
+R10, the ECO variant's run, printed the lines below. R11 printed the same
+verdicts for both configurations, and its figures lines equal those of R9
+and R10.
 
 ::
 
@@ -125,6 +135,22 @@ R10, the ECO variant's run, printed the lines below.
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lielupe_ce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The steps of R11 took the times below, read from the times of the files
+that each step wrote, on the machine's 15 cores. The whole run took
+1 h 56 min.
+
+=============================================  ==========
+Step of R11                                    Time
+=============================================  ==========
+Synthesis                                      0 h 01 min
+Layout, floorplan to final                     0 h 04 min
+Views                                          0 h 04 min
+ECO stage with the rehearsal patch             0 h 03 min
+Release sign-off, 30 checks                    0 h 48 min
+ECO variant sign-off, 29 checks                0 h 45 min
+Project checks, 9                              0 h 11 min
+=============================================  ==========
 
 Spare cells
 ===========
@@ -330,8 +356,8 @@ What failed or went unchecked
 The items below failed, were left out or rest on less than a proof.
 
 - R9's ECO variant run was killed by the kernel for memory and gave no
-  verdict. R10 ran it again alone on R9's build, and the Makefile now runs
-  the two in turn, but no whole ``make signoff`` has run that way.
+  verdict. R10 ran it again alone on R9's build, and R11 ran the whole
+  ``make signoff`` with the two in turn.
 - The port register figures stay above release 1.0's at every corner
   (section on port register clock arrival). T1 ran only the slack and clocks
   checks.

@@ -48,6 +48,7 @@ R8     L16, working tree of 0fbb5c1  sign-off      13.1       0      5.8        
 T1     L16 and an SRAM gate driver   sign-off      6.0        0      7.0         n/a       n/a    n/a
 R9     clean checkout of 5a50263     sign-off      13.1       0      5.8         0         0      13,559 um²
 R10    ECO variant of R9             sign-off      13.1       0      5.8         0         0      13,559 um²
+R11    clean checkout of 80ebc52     sign-off      13.1       0      5.8         0         0      13,559 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -61,12 +62,14 @@ R2 was stopped after its design check failed.
 L11 to L15, R6 and R7 are recorded in *Release 1.1 power and area
 recovery*. R6 failed its electrical check;
 the slack of a layout run is the flow's own at its last stage.
-L16, R8, T1, R9 and R10 are recorded in *Release 1.2 spare cells and
+L16, R8, T1 and R9 to R11 are recorded in *Release 1.2 spare cells and
 metal-only ECO*. R8 failed only its rebuilt check, as L16's views had not
 been built, and T1 ran only the slack and clocks checks. R10 is the ECO
 variant of the rehearsal patch on R9's release. R9 ran it beside the
 release's sign-off, where the kernel killed it for memory, and R10 ran it
-again alone on R9's build. The ECO stage's runs E1 to E9 are in *Metal-only ECO rehearsal
+again alone on R9's build. R11 is the whole ``make signoff`` that runs the
+release's sign-off and then the ECO variant's, and both passed with R9's
+and R10's figures. The ECO stage's runs E1 to E9 are in *Metal-only ECO rehearsal
 on spare cells*.
 
 Records
@@ -90,6 +93,6 @@ decided something.
 - *Port register clock arrival of release 1.1* (the SRAM gates on one tree
   net, and a driver of their own for them).
 - *Release 1.2 spare cells and metal-only ECO* (spare clusters, cells and
-  power by class, worst paths and R9).
+  power by class, worst paths, R9 and R11).
 - *Metal-only ECO rehearsal on spare cells* (the patch format and check, the
   rehearsal patch, and R10).
