@@ -43,6 +43,10 @@ package solve_program_pkg;
   localparam int RECORD_PHASE_3 = 20;
   localparam int RECORD_AGE_3   = 2;
 
+  // Entries each lane writes, by lane count, bit i for entry i
+  localparam logic [1:0][15:0] LANE_WRITE_MASK_2 = {16'b1011011101100000, 16'b0100110111011110};
+  localparam logic [2:0][15:0] LANE_WRITE_MASK_3 = {16'b1101110110000000, 16'b0110101101100000, 16'b1011011001011110};
+
   // Inverse square root seed, Q2.15
   function automatic logic [17:0] isqrt_seed(input logic [5:0] index);
     case (index)

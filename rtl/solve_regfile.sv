@@ -35,12 +35,48 @@ module solve_regfile #(
   input  logic [31:0][35:0]             load_data
 );
 
+  import solve_program_pkg::*;
+
   localparam int CONTEXTS     = 3;
   localparam int ENTRIES      = 32;
   localparam int LANE_ENTRIES = 16;
   localparam int WEIGHT_FIRST = 10;
 
+  // A lane decodes only the entries that the program has it write.
+  localparam logic [2:0][LANE_ENTRIES-1:0] WRITE_MASK = (N_LANES == 2) ? 48'(LANE_WRITE_MASK_2)
+                                                                       : 48'(LANE_WRITE_MASK_3);
+
   logic [35:0] entry [CONTEXTS][ENTRIES];
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------------------
+  // Program checks
+  // ---------------------------------------------------------------------------
+  // They start at the synchronized reset, since a random start state may
+  // hold any value until the reset reaches this unit.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Lane writes inside the write masks
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        assert (!lane_write[lane] || WRITE_MASK[lane][lane_write_entry[lane]])
+          else $error("solve_regfile: lane %0d writes entry %0d outside its mask", lane,
+                      lane_write_entry[lane]);
+      end
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -57,14 +93,22 @@ module solve_regfile #(
       logic               gated_clk;
       logic [35:0]        value;
 
-      // Write select
-      always_comb begin
-        for (int lane = 0; lane < N_LANES; lane++) begin
-          lane_hit[lane] = (entry_index < LANE_ENTRIES)
-                        && lane_write[lane]
-                        && (lane_write_context[lane] == 2'(context_index))
-                        && (5'(lane_write_entry[lane]) == 5'(entry_index));
+      // Lane write selects
+      for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane_write
+        localparam bit WRITTEN = entry_index < LANE_ENTRIES
+                              && WRITE_MASK[lane][entry_index % LANE_ENTRIES];
+
+        if (WRITTEN) begin : g_select
+          assign lane_hit[lane] = lane_write[lane]
+                               && (lane_write_context[lane] == 2'(context_index))
+                               && (lane_write_entry[lane] == 4'(entry_index));
+        end else begin : g_unused
+          assign lane_hit[lane] = 1'b0;
         end
+      end
+
+      // Other write selects
+      always_comb begin
         isqrt_hit = (entry_index < 4)
                  && isqrt_write
                  && (isqrt_write_context == 2'(context_index))
@@ -93,21 +137,7 @@ module solve_regfile #(
       );
 
 `ifndef SYNTHESIS
-      // Program check
-      // It starts at the synchronized reset, since a random start state may
-      // hold any value until the reset reaches this unit.
-      bit reset_seen;
-
-      initial begin
-        reset_seen = 1'b0;
-      end
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          reset_seen <= 1'b1;
-        end
-      end
-
+      // One write per entry
       always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
           assert ($countones({lane_hit, isqrt_hit, load_hit}) <= 1)

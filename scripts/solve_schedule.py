@@ -497,6 +497,14 @@ def lane_rows(lanes, program):
     return rows
 
 
+def write_masks(lanes, program):
+    masks = [0] * lanes
+    for event in program['issues']:
+        if event['write']:
+            masks[event['lane']] |= 1 << event['dest']
+    return masks
+
+
 def isqrt_rows(program):
     rows = [None] * GRID
     for event in program['isqrts']:
@@ -629,6 +637,14 @@ def emit(results, path):
         record = program['record']
         out.append('  localparam int RECORD_PHASE_%d = %d;' % (lanes, record % GRID))
         out.append('  localparam int RECORD_AGE_%d   = %d;' % (lanes, record // GRID))
+    out.append('')
+    out.append('  // Entries each lane writes, by lane count, bit i for entry i')
+    for lanes, program in results:
+        masks = write_masks(lanes, program)
+        values = ', '.join("16'b%s" % format(masks[lane], '016b')
+                           for lane in reversed(range(lanes)))
+        out.append('  localparam logic [%d:0][%d:0] LANE_WRITE_MASK_%d = {%s};'
+                   % (lanes - 1, LANE_ENTRIES - 1, lanes, values))
     out.append('')
     out.append('  // Inverse square root seed, Q2.15')
     out.append('  function automatic logic [17:0] isqrt_seed(input logic [5:0] index);')
