@@ -383,8 +383,9 @@ Mutants and coverage
 ====================
 
 The sign-off mutant check (``signoff run signoff/lielupe_ce.toml --only
-mutants``) on this revision and these vectors caught 27 of the 30 mutants
-drawn over all modules and 18 of the 20 drawn in control logic, against bars
+mutants``) on the revision before the register file's write masks and on
+these vectors caught 27 of the 30 mutants drawn over all modules and 18 of
+the 20 drawn in control logic, against bars
 of 26 and 14. One more mutant of the first draw was proved equivalent and
 replaced. Before the runs and checks of this revision, eight mutants
 survived, and the check then caught 27 and 15. The table below gives each of
@@ -421,15 +422,17 @@ stimulus at the ports can reach it.
        write entries 1, 2, 3, 4, 6, 7, 8, 10, 11 and 14, never 5. Only a random
        start state can hold 5 there, for the first four cycles, and entry 5
        is a load entry that the next job of context 2 writes before any
-       read. This logic does not serve the function with two lanes.
+       read. This logic did not serve the function with two lanes, and the
+       register file with write masks no longer builds it.
    * - 28
      - solve_regfile.sv:62, write select of entry 14 in context 2, lane 1's
        write inverted
      - Not reachable, for the same reason. lane_program_2 has lane 1 write
        entries 5, 6, 8, 9, 10, 12, 13 and 15, never 14. Entry 14 is written
        at age 1 (sum31) before any read at age 2, so a write from a random
-       start state is overwritten. This logic does not serve the function
-       with two lanes.
+       start state is overwritten. This logic did not serve the function
+       with two lanes, and the register file with write masks no longer
+       builds it.
    * - 90
      - isqrt_unit.sv:247, saturation flag of the thread at the output stage
        stuck at 0
@@ -479,10 +482,13 @@ stimulus at the ports can reach it.
        fails as well, with 196 cycles.
 
 The analysis of mutants 0, 22, 28, 91 and 105 was made from the RTL and
-the program tables. No proof was run on it. The register file holds 42
+the program tables. No proof was run on it. The register file held 42
 such write selects, 14 in each context, that the two-lane program never
-uses: lane 0 never writes entries 0, 5, 9, 12, 13 and 15, and lane 1 never
-writes entries 0 to 4, 7, 11 and 14.
+uses. Lane 0 never writes entries 0, 5, 9, 12, 13 and 15, and lane 1 never
+writes entries 0 to 4, 7, 11 and 14. The register file now decodes a lane's
+write select only for the entries in the lane's write mask, which the
+program generator emits (*Lielupe-CE solve engine*, section Register file),
+so these 42 selects are not built.
 
 The sign-off coverage check (``--only coverage``) passed on the same
 revision with 100% of lines and 99.70% of branches. The three branches that
@@ -507,6 +513,41 @@ the function.
        *Lielupe-CE solve engine* cannot hold. Reasoned, not proved.
    * - tracker.sv:344, a rounded mantissa of exactly 16384
      - Not reached, and not analysed.
+
+Write masks
+-----------
+
+The sign-off checks ``lock,design,bench,mutants,coverage`` (``make
+signoff-bench``) were run again on the register file with write masks. They
+passed. The mutant check caught 29 of 30 mutants over all modules and 17 of
+20 in control logic, with two more proved equivalent and replaced. Coverage
+was 100% of lines (1,135) and 99.71% of branches (340 of 341, not
+tracker.sv:344). The changed select expressions move the draw. Mutants 22
+and 28 are gone with the selects that they hit. In the new draw mutant 0
+keeps its number, and mutants 91 and 105 of the table above survive as 94
+and 107 with the same change, so their analysis stands. One new mutant
+survives in a select that is built. It is listed below with the numbering
+of the new draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Status
+   * - 109
+     - solve_regfile.sv:103, write select of entry 5 in context 2 by lane
+       1, its context term stuck at 1
+     - Survives every run, and is reasoned unreachable. Context 2's
+       entry 5 then also takes lane 1's writes of entry 5 in contexts 0
+       and 1. The two-lane program writes entry 5 only from factor20, in
+       program cycle 21 of an RB. Within one RB the entry is loaded in
+       cycle -1 and last read in cycle 50 (sum20). RBs in flight start 48
+       cycles apart, so the writes of the other contexts fall in cycles
+       -27 and 69 relative to the RB of context 2, outside its span. A
+       restart of the grid needs an engine with no RB in flight. No proof
+       was run, and no test is in place for it.
 
 What is not checked
 ===================
