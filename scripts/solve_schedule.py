@@ -461,6 +461,141 @@ def check(lanes, program, loaded, starts):
 
 
 # -----------------------------------------------------------------------------
+# Lane write selects across contexts
+# -----------------------------------------------------------------------------
+# A lane write select of an entry in one context that lost its context term
+# would also take that lane's writes of the entry by RBs in the other two
+# contexts. Such a write changes a result only if it lands while the entry
+# holds a value that its own RB reads later, counted here from the cycle of
+# the value's write to the cycle of its last read.
+def live_spans(program, loaded):
+    writes = [(-1, entry, name) for name, entry in loaded.items()]
+    reads  = []
+    for event in program['issues']:
+        if event['write']:
+            writes.append((event['cycle'] + LANE_WRITE, event['dest'], event['result']))
+        reads.append((event['cycle'], event['entry_a'], event['a']))
+        if event['b'] is not None:
+            reads.append((event['cycle'], event['entry_b'], event['b']))
+    for event in program['isqrts']:
+        writes.append((event['cycle'] + ISQRT_WRITE, event['entry'], event['result']))
+        reads.append((event['cycle'], event['entry'], event['source']))
+
+    spans = {}
+    for cycle, entry, name in writes:
+        last = max([read for read, place, value in reads
+                    if place == entry and value == name and read > cycle], default=None)
+        if last is not None:
+            spans.setdefault(entry, []).append((cycle, last, name))
+    for entry in spans:
+        spans[entry].sort()
+    return spans
+
+
+# While an RB is in flight, the next job is accepted only in the last cycle of
+# a window, so it starts 48 k cycles after the previous one. Once the last
+# record is out, a job may start in any cycle from record + 2 on. A domain
+# reset drops the RBs in flight and clears the lane pipelines, so no pair of
+# RBs on either side of it meets in the register file.
+def job_offsets(program, bound):
+    steps  = [GRID * k for k in range(1, CONTEXTS + 1) if GRID * k - 1 <= program['record']]
+    steps += list(range(program['record'] + 2, bound + 1))
+    offsets  = set()
+    frontier = [(0, 0)]
+    while frontier:
+        offset, jobs = frontier.pop()
+        for step in steps:
+            pair = (offset + step, jobs + 1)
+            if pair[0] <= bound and pair not in offsets:
+                offsets.add(pair)
+                frontier.append(pair)
+    return sorted(offsets)
+
+
+def span_text(spans):
+    return ', '.join('%s %d..%d' % (name, first, last) for first, last, name in spans)
+
+
+def select_reach(lanes, program, loaded):
+    spans  = live_spans(program, loaded)
+    writes = {}
+    for event in program['issues']:
+        if event['write']:
+            key = (event['lane'], event['dest'])
+            writes.setdefault(key, []).append(event['cycle'] + LANE_WRITE)
+
+    # Offsets beyond the program's own span cannot meet
+    cycles  = [cycle for cycle_list in writes.values() for cycle in cycle_list]
+    cycles += [cycle for span_list in spans.values() for span in span_list for cycle in span[:2]]
+    bound   = max(cycles) - min(cycles)
+    offsets = job_offsets(program, bound)
+
+    # Writes of every other RB, placed in cycles of the RB of this context
+    rows = []
+    for (lane, entry), own in sorted(writes.items()):
+        for context in range(CONTEXTS):
+            foreign = []
+            for offset, jobs in offsets:
+                for direction in (1, -1):
+                    writer = (context + direction * jobs) % CONTEXTS
+                    if writer == context:
+                        continue
+                    for cycle in own:
+                        foreign.append((cycle + direction * offset, writer, direction * offset))
+            foreign.sort()
+            hits = [(cycle, writer, offset, span)
+                    for cycle, writer, offset in foreign
+                    for span in spans.get(entry, [])
+                    if span[0] <= cycle <= span[1]]
+            rows.append({
+                'lanes':   lanes,
+                'lane':    lane,
+                'entry':   entry,
+                'context': context,
+                'spans':   spans.get(entry, []),
+                'foreign': sorted(set(cycle for cycle, writer, offset in foreign)),
+                'hits':    hits,
+            })
+    return rows
+
+
+def select_report(rows):
+    lines = []
+    for row in rows:
+        verdict = 'reachable' if row['hits'] else 'unreachable'
+        lines.append('lanes %d  lane %d  entry %-2d  context %d  %-11s  live %s  other writes %s'
+                     % (row['lanes'], row['lane'], row['entry'], row['context'], verdict,
+                        span_text(row['spans']) or 'never',
+                        ' '.join('%d' % cycle for cycle in row['foreign'])))
+    lanes = rows[0]['lanes']
+    unreachable = sum(1 for row in rows if not row['hits'])
+    lines.append('lanes %d: %d lane write selects, %d unreachable from other contexts, %d reachable'
+                 % (lanes, len(rows), unreachable, len(rows) - unreachable))
+    print('\n'.join(lines))
+
+
+def select_demand(rows, demands):
+    errors = []
+    for lanes, lane, entry, context in demands:
+        if lanes != rows[0]['lanes']:
+            continue
+        match = [row for row in rows
+                 if (row['lane'], row['entry'], row['context']) == (lane, entry, context)]
+        if not match:
+            errors.append('lanes %d: lane %d has no select of entry %d in context %d'
+                          % (lanes, lane, entry, context))
+            continue
+        for cycle, writer, offset, span in match[0]['hits'][:1]:
+            errors.append('lanes %d: lane %d select of entry %d in context %d is reachable, '
+                          'the RB of context %d started %d cycles %s writes entry %d in cycle '
+                          '%d, while %s is live from %d to %d'
+                          % (lanes, lane, entry, context, writer, abs(offset),
+                             'later' if offset > 0 else 'earlier', entry, cycle, span[2],
+                             span[0], span[1]))
+    return errors
+
+
+# -----------------------------------------------------------------------------
 # Faults for the checker's own test
 # -----------------------------------------------------------------------------
 def inject(program, fault):
@@ -483,6 +618,13 @@ def inject(program, fault):
         for event in issues:
             if event['chain'] == 'factor10':
                 event['cycle'] -= 1
+    elif fault == 'extend':
+        # whitened20 reads L20 in place of H00, which keeps entry 5 live past
+        # the next RB's write of it
+        for event in issues:
+            if event['chain'] == 'whitened20' and event['first']:
+                event['b']       = 'L20'
+                event['entry_b'] = entry_off(2, 0)
     else:
         raise Fail('unknown fault %s' % fault)
 
@@ -722,14 +864,28 @@ def main():
     parser = argparse.ArgumentParser(description='Solve engine program generator')
     parser.add_argument('--lanes', type=int, nargs='+', default=[2, 3])
     parser.add_argument('--output')
-    parser.add_argument('--fault', choices=['overlap', 'lane', 'isqrt', 'early'])
+    parser.add_argument('--fault', choices=['overlap', 'lane', 'isqrt', 'early', 'extend'])
     parser.add_argument('--listing', action='store_true')
+    parser.add_argument('--selects', action='store_true',
+                        help='list which lane write selects other contexts can reach')
+    parser.add_argument('--unreachable', nargs='+', default=[], metavar='LANES:LANE:ENTRY:CONTEXT',
+                        help='fail if this lane write select is reachable from another context')
     parser.add_argument('--unchecked', action='store_true',
                         help='write a damaged table anyway, for a test of the RTL checks')
     options = parser.parse_args()
 
     results = []
+    errors  = []
     try:
+        demands = []
+        for text in options.unreachable:
+            fields = text.split(':')
+            if len(fields) != 4 or not all(field.isdigit() for field in fields):
+                raise Fail('--unreachable takes LANES:LANE:ENTRY:CONTEXT, not %s' % text)
+            demands.append(tuple(int(field) for field in fields))
+            if demands[-1][0] not in options.lanes:
+                raise Fail('--unreachable %s names a lane count that is not built' % text)
+
         for lanes in options.lanes:
             if options.unchecked and options.fault is None:
                 raise Fail('--unchecked is only for a table damaged by --fault')
@@ -737,7 +893,15 @@ def main():
             report(lanes, program)
             if options.listing:
                 listing(lanes, program)
+            if options.selects or demands:
+                loaded = operation_list()[2]
+                rows   = select_reach(lanes, program, loaded)
+                if options.selects:
+                    select_report(rows)
+                errors += select_demand(rows, demands)
             results.append((lanes, program))
+        if errors:
+            raise Fail('lane write selects fail their check:\n  %s' % '\n  '.join(errors))
     except Fail as error:
         print('error: %s' % error, file=sys.stderr)
         return 1

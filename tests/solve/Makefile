@@ -23,9 +23,9 @@ RTL := $(ROOT)/rtl/lielupe_pkg.sv \
 BENCH := $(ROOT)/tests/solve/solve_engine_tb.sv
 CSRC  := $(ROOT)/tests/solve/solve_dpi.c $(ROOT)/model/solve.c
 
-.PHONY: all program faults lint sim sim-3 sim-fail sim-damaged
+.PHONY: all program faults selects spacing lint sim sim-3 sim-fail sim-damaged
 
-all: program faults lint sim sim-3 sim-fail sim-damaged
+all: program faults selects spacing lint sim sim-3 sim-fail sim-damaged
 
 # -----------------------------------------------------------------------------
 # Program
@@ -49,6 +49,40 @@ faults:
 	grep -q "isqrt_multiply used twice" $(BUILD)/isqrt.log
 	! $(PYTHON) $(ROOT)/scripts/solve_schedule.py --lanes 2 --fault early 2> $(BUILD)/early.log
 	grep -q "factor10 of RB 0 reads I0 .* finds R00" $(BUILD)/early.log
+
+# -----------------------------------------------------------------------------
+# Lane write selects across contexts
+# -----------------------------------------------------------------------------
+# Every lane write select of every context is listed as reachable or not from
+# the other contexts. The select of entry 5 by lane 1 in context 2 must stay
+# unreachable, and a table that reads entry 5 past the next RB's write must be
+# refused.
+selects:
+	mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/scripts/solve_schedule.py --selects --unreachable 2:1:5:2 > $(BUILD)/selects.log
+	grep -q "^lanes 2  lane 1  entry 5   context 2  unreachable" $(BUILD)/selects.log
+	grep "lane write selects" $(BUILD)/selects.log
+	! $(PYTHON) $(ROOT)/scripts/solve_schedule.py --lanes 2 --fault extend --unreachable 2:1:5:2 \
+	  2> $(BUILD)/extend.log
+	grep -q "lane 1 select of entry 5 in context 2 is reachable.* in cycle 69" $(BUILD)/extend.log
+
+# The job spacing and context order that the select analysis assumes are
+# proved on the sequencer, and each damaged claim must give a counterexample.
+SPACING_TASKS  := lanes2 lanes3
+SPACING_FAULTS := fault_spacing fault_context
+
+spacing:
+	mkdir -p $(BUILD)
+	cd $(ROOT)/tests/solve && for task in $(SPACING_TASKS); do \
+	  sby -f -d $(BUILD)/spacing_$$task solve_seq_spacing.sby $$task > $(BUILD)/spacing_$$task.log \
+	    || exit 1; \
+	  grep -q "DONE (PASS, rc=0)" $(BUILD)/spacing_$$task.log || exit 1; \
+	done
+	cd $(ROOT)/tests/solve && for task in $(SPACING_FAULTS); do \
+	  ! sby -f -d $(BUILD)/spacing_$$task solve_seq_spacing.sby $$task > $(BUILD)/spacing_$$task.log \
+	    || exit 1; \
+	  grep -q "failed assertion solve_seq_spacing" $(BUILD)/spacing_$$task.log || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Lint
