@@ -539,15 +539,78 @@ of the new draw.
    * - 109
      - solve_regfile.sv:103, write select of entry 5 in context 2 by lane
        1, its context term stuck at 1
-     - Survives every run, and is reasoned unreachable. Context 2's
-       entry 5 then also takes lane 1's writes of entry 5 in contexts 0
-       and 1. The two-lane program writes entry 5 only from factor20, in
-       program cycle 21 of an RB. Within one RB the entry is loaded in
-       cycle -1 and last read in cycle 50 (sum20). RBs in flight start 48
-       cycles apart, so the writes of the other contexts fall in cycles
-       -27 and 69 relative to the RB of context 2, outside its span. A
-       restart of the grid needs an engine with no RB in flight. No proof
-       was run, and no test is in place for it.
+     - Not reachable, shown by the select analysis and the spacing proof
+       below. Context 2's entry 5 then also takes lane 1's writes of
+       entry 5 in contexts 0 and 1. The two-lane program writes entry 5
+       only from factor20, in program cycle 21 of an RB, and the entry
+       holds a value that its RB still reads in cycles -1 to 17 (R20) and
+       21 to 50 (L20). The writes of the other contexts fall in cycles
+       -75, -27, 69 and 117 of an RB of context 2, outside both spans. The
+       mutant survives every run because no input can show it.
+
+Lane write selects across contexts
+----------------------------------
+
+The select analysis of the program generator (``make -C tests/solve
+selects``) covers every mutant that drops the context term of a lane write
+select, in every context and for both lane counts. For each select it
+places the lane's writes of the entry by every other RB that the sequencer
+can run beside an RB of that context. The select is listed as reachable
+when one of those writes lands between the write of a value and the last
+read of that value by its own RB, both cycles included. Values that no
+operation reads are not counted, since the record is captured from the
+lanes and not from the register file.
+
+The analysis takes the job spacing and the context order from the
+sequencer. While an RB is in flight the next job starts 48 or 96 cycles
+after it, and once the last record is out it starts 118 cycles or more
+after it. Contexts are used in the order 0, 1, 2 from a domain reset. Both
+rules are proved on solve_seq for two and three lanes (``make -C tests/solve
+spacing``, abc pdr from a reset in the first cycle, with job_valid and
+rst_n free). A domain reset drops the RBs in flight and clears the lane
+pipelines, so two RBs on either side of it never meet in the register
+file. That step, and a lane's write in issue cycle + 4 with the context of
+its issue, were read from the RTL and are not part of the proof. The
+results below are from ``make -C tests/solve all`` on this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - Select analysis, two lanes
+     - 54 selects, 27 unreachable and 27 reachable. Lane 1's select of
+       entry 5 is unreachable in all three contexts.
+   * - Select analysis, three lanes
+     - 72 selects, 42 unreachable and 30 reachable
+   * - Select analysis on a table in which whitened20 reads L20 in cycle
+       80
+     - Refused. The RB of context 0 that starts 48 cycles later writes
+       entry 5 in cycle 69, while L20 is live from 21 to 80.
+   * - Spacing proof, two lanes and three lanes
+     - PASS, converged
+   * - Spacing proof claiming a restart no earlier than 119 cycles
+     - FAIL, counterexample at step 119
+   * - Spacing proof claiming context 1 first after a reset
+     - FAIL, counterexample at step 1
+
+The context term of an unreachable select changes no result under the
+program, so a later mutant there is answered by this table and not by a
+test. A mutant of a reachable select overwrites a live value with another
+RB's, which the unit bench compares with the model. This was tried once,
+outside the make targets, on copies of the register file with the context
+term of one select forced true, for each of the 18 two-lane selects of
+context 2 (``make -C tests/solve sim`` settings, seed 1). The nine
+reachable selects each stopped on a record that differs from the model (RB
+2, and RB 8 for lane 0's select of entry 2). The nine unreachable ones,
+lane 1's select of entry 5 among them, each passed with 2,066 records, so
+the analysis and the bench agree on all 18.
+
+The analysis does not cover the inverse square root unit's write select
+or the load port, which take their contexts on other paths. The sign-off
+mutant check was not run again for this change, which touches no RTL, and
+mutant 109 stays a survivor in its count.
 
 What is not checked
 ===================
