@@ -173,7 +173,67 @@ spare-report-fault: $$(FINAL_DONE)
 spare-report: spare-report-fault
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF)
 
-PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report spare-report eco-patch-fault
+# ECO variant, from the netlist that the ECO stage writes
+ECO_NETLIST    ?= $(ECO_DIR)/$(DESIGN).v
+ECO_CHECKS_DIR ?= $(CHECKS_DIR)/eco
+ECO_SCAN_CASES := $(ECO_CHECKS_DIR)/scan_cases
+
+# Scan shift through the chains of the ECO netlist, with the patch's forks
+.PHONY: scan-shift-eco-fault
+scan-shift-eco-fault: $$(ECO_DONE)
+	mkdir -p $(ECO_CHECKS_DIR)
+	python3 tests/cases/eco_scan_faults.py $(ECO_NETLIST) $(ECO_PATCH) $(ECO_SCAN_CASES)
+	@for case in spare_on_chain unnamed_fork replaced_drives; do \
+	  if python3 scripts/scan_shift.py $(ECO_SCAN_CASES)/$$case.v $(ECO_CHECKS_DIR)/scan_$$case --patch $(ECO_PATCH) --trace-only \
+	    > $(ECO_CHECKS_DIR)/scan_$$case.log 2>&1; then \
+	    echo "scan-shift-eco: the bad case $$case passed"; exit 1; fi; \
+	done
+	@grep -q '^scan_shift: FAIL spare flops on the chains that the patch does not name: ' $(ECO_CHECKS_DIR)/scan_spare_on_chain.log \
+	  || { echo "scan-shift-eco: the unused spare flop on a chain was not found"; exit 1; }
+	@grep -q '^scan_shift: FAIL chain [ 0-9]* forks after [0-9]* flops to .*, a fork that no patch names$$' $(ECO_CHECKS_DIR)/scan_unnamed_fork.log \
+	  || { echo "scan-shift-eco: the fork that the patch does not name was not found"; exit 1; }
+	@grep -q '^scan_shift: FAIL replaced flop .* still drives the scan input of ' $(ECO_CHECKS_DIR)/scan_replaced_drives.log \
+	  || { echo "scan-shift-eco: the replaced flop on a scan input was not found"; exit 1; }
+	@rm -f $(ECO_SCAN_CASES)/*.v
+	@echo "scan-shift-eco: the unused spare on a chain, the unnamed fork and the replaced flop on a chain failed as they must"
+
+.PHONY: scan-shift-eco
+scan-shift-eco: scan-shift-eco-fault
+	python3 scripts/scan_shift.py $(ECO_NETLIST) $(ECO_CHECKS_DIR)/scan_shift --patch $(ECO_PATCH)
+
+# Control outputs known after both resets, ECO netlist
+.PHONY: reset-x-eco-fault
+reset-x-eco-fault: $$(ECO_DONE)
+	mkdir -p $(ECO_CHECKS_DIR)
+	@for reset in core cfg; do \
+	  if python3 scripts/gate_sim.py reset_x_tb tests/gate/reset_x_tb.sv $(ECO_NETLIST) $(ECO_CHECKS_DIR)/reset_x_no_$$reset +fault=$$reset > $(ECO_CHECKS_DIR)/reset_x_no_$$reset.log 2>&1; then \
+	    echo "reset-x-eco: the run without $${reset}_rst_n passed"; exit 1; fi; \
+	  grep -q ' is x at cycle ' $(ECO_CHECKS_DIR)/reset_x_no_$$reset.log || { echo "reset-x-eco: the run without $${reset}_rst_n showed no unknown output"; exit 1; }; \
+	done
+	@echo "reset-x-eco: the runs without core_rst_n and without cfg_rst_n failed as they must"
+
+.PHONY: reset-x-eco
+reset-x-eco: reset-x-eco-fault
+	python3 scripts/gate_sim.py reset_x_tb tests/gate/reset_x_tb.sv $(ECO_NETLIST) $(ECO_CHECKS_DIR)/reset_x
+
+# Pass-through latency of the ECO netlist
+.PHONY: pt-latency-eco-fault
+pt-latency-eco-fault: $$(ECO_DONE)
+	mkdir -p $(ECO_CHECKS_DIR)
+	@if python3 scripts/gate_sim.py pt_latency_tb tests/gate/pt_latency_tb.sv $(ECO_NETLIST) $(ECO_CHECKS_DIR)/pt_latency_fault --swap 'pt_out[0]' 'pt_out[1]' > $(ECO_CHECKS_DIR)/pt_latency_fault.log 2>&1; then \
+	  echo "pt-latency-eco: the netlist with pt_out[0] and pt_out[1] swapped passed"; exit 1; fi
+	@grep -q '^pt_latency: .* [1-9][0-9]* misses' $(ECO_CHECKS_DIR)/pt_latency_fault.log || { echo "pt-latency-eco: the swapped bits gave no miss"; exit 1; }
+	@rm -f $(ECO_CHECKS_DIR)/pt_latency_fault/planted.v
+	@echo "pt-latency-eco: the swapped bits failed as they must"
+
+.PHONY: pt-latency-eco
+pt-latency-eco: pt-latency-eco-fault
+	python3 scripts/gate_sim.py pt_latency_tb tests/gate/pt_latency_tb.sv $(ECO_NETLIST) $(ECO_CHECKS_DIR)/pt_latency
+
+ECO_PROJECT_CHECKS := scan-shift-eco reset-x-eco pt-latency-eco
+
+PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report spare-report eco-patch-fault \
+                   $(ECO_PROJECT_CHECKS)
 SIGNOFF_SCRIPTS := project-checks
 
 .PHONY: project-checks

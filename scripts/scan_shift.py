@@ -106,17 +106,27 @@ def clock_of(name, cells, pins, drivers):
     return "none"
 
 
-def trace_chains(cells, pins, loads, drivers):
+def trace_chains(cells, pins, loads, drivers, clones=None):
     chains = []
     faults = []
+    forks = {}
     for index in range(CHAINS):
         net = f"scan_in[{index}]"
         flops = []
         inverters = 0
         while True:
             found = scan_loads(net, 0, cells, pins, loads)
+            fork = named_fork(found, clones or {}, cells, pins)
+            if fork:
+                clone, replaced = fork
+                forks[clone] = replaced
+                found = [load for load in found if load[1] == clone]
             if len(found) != 1:
                 faults.append(f"chain {index} breaks after {len(flops)} flops with {len(found)} scan loads")
+                if len(found) > 1:
+                    names = " ".join(item for _, item, _ in found[:4])
+                    faults.append(f"chain {index} forks after {len(flops)} flops to {names}, "
+                                  f"a fork that no patch names")
                 break
             kind, item, parity = found[0]
             inverters += parity
@@ -137,7 +147,25 @@ def trace_chains(cells, pins, loads, drivers):
             "inverters": inverters,
             "domain": "+".join(domains) if domains else "none",
         })
-    return chains, faults
+    return chains, faults, forks
+
+
+# A fork is accepted only where the patch's clone and one other scan flop
+# share the scan input net that the patch connects the clone to.
+def named_fork(found, clones, cells, pins):
+    if len(found) != 2 or any(kind != "flop" for kind, _, _ in found):
+        return None
+    names = [item for _, item, _ in found]
+    named = [name for name in names if name in clones]
+    if len(named) != 1:
+        return None
+    clone = named[0]
+    replaced = names[1] if names[0] == clone else names[0]
+    if replaced in clones or not SCAN_FLOP.match(cells[replaced]):
+        return None
+    if not pins[clone].get("SI") == pins[replaced].get("SI") == clones[clone]:
+        return None
+    return clone, replaced
 
 
 # -----------------------------------------------------------------------------
@@ -197,6 +225,75 @@ def escaped(net):
 
 
 # -----------------------------------------------------------------------------
+# ECO patch
+# -----------------------------------------------------------------------------
+# A patch writes names as the database spells them, with escaped brackets.
+PATCH_WORDS = {"use": 2, "net": 2, "connect": 3, "disconnect": 2}
+
+
+def patch_name(token):
+    return re.sub(r"\\(.)", r"\1", token)
+
+
+# Returns the used spares and the net of every pin that the patch touches
+# after its last line, None for a pin left open.
+def read_patch(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"scan_shift: cannot read the patch {path}: {error.strerror}")
+
+    used = []
+    touched = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if PATCH_WORDS.get(words[0]) != len(words):
+            fail(f"scan_shift: {path} line {number} is no patch command: {line.strip()}")
+        if words[0] == "use":
+            used.append(patch_name(words[1]))
+        if words[0] not in ("connect", "disconnect"):
+            continue
+        instance, _, pin_name = patch_name(words[1]).rpartition("/")
+        if not instance:
+            fail(f"scan_shift: {path} line {number} names no INSTANCE/PIN: {words[1]}")
+        touched[(instance, pin_name)] = patch_name(words[2]) if words[0] == "connect" else None
+    return used, touched
+
+
+# Every used spare and touched pin must stand in the netlist as the patch
+# leaves it, or the netlist is not the patch's ECO.
+def patch_faults(used, touched, cells, pins):
+    faults = []
+    for name in used + sorted({instance for instance, _ in touched}):
+        if name not in cells:
+            fail(f"scan_shift: the patch names {name}, which the netlist lacks")
+    for (instance, pin_name), net in sorted(touched.items()):
+        held = pins[instance].get(pin_name)
+        if held != net:
+            faults.append(f"{instance}/{pin_name} is on {held or 'no net'}, the patch leaves it on {net or 'no net'}")
+    return faults
+
+
+# A used spare flop is a clone, forked at the scan input net that the patch
+# connects it to.
+def patch_clones(used, touched, cells):
+    clones = {}
+    faults = []
+    for name in used:
+        if not SCAN_FLOP.match(cells[name]):
+            continue
+        net = touched.get((name, "SI"))
+        if net is None:
+            faults.append(f"spare flop {name} of the patch gets no scan input, so it is on no chain")
+            continue
+        clones[name] = net
+    return clones, faults
+
+
+# -----------------------------------------------------------------------------
 # Testbench plan
 # -----------------------------------------------------------------------------
 def write_plan(chains, path):
@@ -221,6 +318,10 @@ def main():
                         help="plant a fault: the second flop of CHAIN skips the first")
     parser.add_argument("--unstitch", type=int, metavar="CHAIN",
                         help="plant a fault: the second flop of CHAIN is cut out of the chain")
+    parser.add_argument("--patch", metavar="ECO",
+                        help="ECO patch whose spare flops clone chain flops")
+    parser.add_argument("--trace-only", action="store_true",
+                        help="judge the trace and simulate no shift, which fails the run")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     prefix = spare_prefix()
@@ -228,15 +329,24 @@ def main():
     netlist = options.netlist
     text, cells, pins, spans, loads, drivers = read_netlist(netlist)
     if options.unstitch is not None:
-        chains, _ = trace_chains(cells, pins, loads, drivers)
+        chains, _, _ = trace_chains(cells, pins, loads, drivers)
         netlist = cut_flop(text, chains[options.unstitch], pins, spans, options.folder)
         text, cells, pins, spans, loads, drivers = read_netlist(netlist)
 
-    # Spare flops stay off the chains with their inputs tied low
+    # ECO patch
+    clones = {}
+    touched = {}
+    patch_lines = []
+    if options.patch:
+        used, touched = read_patch(options.patch)
+        clones, clone_faults = patch_clones(used, touched, cells)
+        patch_lines = patch_faults(used, touched, cells, pins) + clone_faults
+
+    # Unused spare flops stay off the chains with their inputs tied low
     spares = {name for name, cell in cells.items() if SCAN_FLOP.match(cell) and name.startswith(prefix)}
     scan_flops = sum(1 for cell in cells.values() if SCAN_FLOP.match(cell)) - len(spares)
     plain_flops = sum(1 for cell in cells.values() if PLAIN_FLOP.match(cell))
-    chains, faults = trace_chains(cells, pins, loads, drivers)
+    chains, faults, forks = trace_chains(cells, pins, loads, drivers, clones)
 
     # Lengths, domains and balance
     for index, chain in enumerate(chains):
@@ -245,17 +355,41 @@ def main():
     traced = not faults and min(chain["length"] for chain in chains) >= 2
 
     stitched = {flop for chain in chains for flop in chain["flops"]}
+    replaced = set(forks.values())
+    accounted = spares | stitched | replaced
     unstitched = sorted(name for name, cell in cells.items()
-                        if SCAN_FLOP.match(cell) and name not in spares and name not in stitched)
+                        if SCAN_FLOP.match(cell) and name not in accounted)
     print(f"scan_shift: {len(spares - stitched)} spare flops off the chains, {len(spares & stitched)} on them")
-    if spares & stitched:
-        faults.append(f"spare flops on the chains: {' '.join(sorted(spares & stitched)[:4])}")
+    unnamed = sorted((spares & stitched) - set(forks))
+    if unnamed:
+        named = " that the patch does not name" if options.patch else ""
+        faults.append(f"spare flops on the chains{named}: {' '.join(unnamed[:4])}")
     if unstitched:
         faults.append(f"{len(unstitched)} scan flops neither stitched nor spare: {' '.join(unstitched[:4])}")
 
+    # Clones and the flops they replace
+    faults += patch_lines
+    for clone, net in sorted(clones.items()):
+        if clone not in forks:
+            faults.append(f"clone {clone} shares {net} with no chain flop, a fork the patch names but the chains lack")
+            continue
+        print(f"scan_shift: clone {clone} forks at {net}, and replaces {forks[clone]} on the chain")
+        if forks[clone] in spares:
+            faults.append(f"clone {clone} forks with the spare flop {forks[clone]}")
+        after = scan_loads(pins[clone].get("QN", ""), 0, cells, pins, loads)
+        for kind, item, _ in after:
+            moved = touched.get((item, "SI")) if kind == "flop" else touched.get((clone, "QN"))
+            if moved is None:
+                faults.append(f"clone {clone} reaches the scan {kind} {item}, which the patch does not connect")
+        driven = scan_loads(pins[forks[clone]].get("QN", ""), 0, cells, pins, loads)
+        if driven:
+            names = " ".join(item for _, item, _ in driven[:4])
+            faults.append(f"replaced flop {forks[clone]} still drives the scan input of {names}")
+
     on_chains = sum(chain["length"] for chain in chains)
-    if on_chains != scan_flops or plain_flops:
-        faults.append(f"{on_chains} of {scan_flops} scan flops on the chains, {plain_flops} plain flops")
+    expected = scan_flops - len(replaced) + len(forks)
+    if on_chains != expected or plain_flops:
+        faults.append(f"{on_chains} of {expected} scan flops on the chains, {plain_flops} plain flops")
     for index, chain in enumerate(chains):
         if chain["domain"] not in CLOCKS:
             faults.append(f"chain {index} is clocked by {chain['domain']}")
@@ -277,6 +411,9 @@ def main():
     # The cut leaves every chain whole, so only the trace can see it
     if options.unstitch is not None:
         fail("scan_shift: the cut is judged on the trace alone, so no shift was simulated")
+
+    if options.trace_only:
+        fail("scan_shift: the run is judged on the trace alone, so no shift was simulated")
 
     # Shift simulation
     if options.bypass is not None:
