@@ -463,7 +463,7 @@ stitched by location and reordered by clock leaf after the clock tree is
 built. The reorder keeps each chain's flops. Their lengths, traced by R9's
 scan shift check in its final netlist from each scan_in to its scan_out,
 are given in the table below. The chains hold all 18,200 functional flops
-of the block, each once. The 132 spare flops are on no chain.
+of the block, each once. The 132 spare flops are on no chain in the release.
 
 =========  ========  ===========  ======
 Chains     Clock     Flops each   Source
@@ -631,3 +631,55 @@ the release's final layout only, so the views of an ECO database are not
 built by make yet, and the chip must time an ECO from its netlist and SPEF
 until they are.
 
+
+Scan chains of an ECO
+---------------------
+
+A patch that clones a register onto a spare flop forks the register's scan
+chain. The clone takes the scan input net of the flop that it replaces, and
+its QN takes the scan input of the next flop, so the chain shifts through
+the clone. The replaced flop keeps its functional loads and leaves the
+chain. ``make scan-shift-eco``, ``reset-x-eco`` and ``pt-latency-eco`` run
+the scan shift, reset and pass-through latency checks on the ECO netlist,
+and ``make signoff`` runs them with the release's checks. The scan check
+reads the patch and holds the ECO netlist to the rules below.
+
+* Every pin that the patch connects or disconnects is on the net, or on no
+  net, that the patch leaves it on.
+* Every spare flop that the patch uses has its scan input connected by the
+  patch to a net on which exactly one other scan flop, which is no spare,
+  has its scan input. That flop is the replaced flop and is counted off the
+  chain.
+* The clone's QN reaches exactly one scan input or scan_out port, through
+  buffers and inverters, and the patch connects that pin.
+* The replaced flop's QN reaches no scan input and no scan_out port,
+  through buffers and inverters.
+* Any other fork, and any spare flop on a chain that the patch does not
+  use, fails the check.
+
+The chains are then shifted in simulation with the traced lengths. Before
+that run, ``tests/cases/eco_scan_faults.py`` writes three failing copies of
+the ECO netlist beside the patch's first clone: an unused spare flop
+stitched into the chain, a fork that the patch does not name, and the
+replaced flop driving a scan input again. Each must fail the trace with its
+own message. The reset and latency checks first run the release's failing
+cases (a reset held deasserted, two pt_out bits swapped) on the ECO netlist.
+
+The following are not checked by these scripts.
+
+* A spare flop stitched into a chain in series, without a fork, fails the
+  check, and a fix that needs one must widen the rule first.
+* A patch that uses no spare flop fails ``scan-shift-eco``, because its
+  failing cases are built beside a clone.
+* The failing cases are judged on the trace alone, and no shift is
+  simulated on them.
+* The replaced flop is off the chain, so scan does not observe a defect in
+  it or on its functional outputs. The clone captures the same D input. No
+  test coverage figure is computed.
+* The capture cycle is not simulated, and the clone's D input and its
+  equality with the replaced flop are not checked here. The function of the
+  ECO is left to the sign-off command's checks of the ECO variant.
+* The reset and latency testbenches are the release's and do not aim at
+  the patched logic.
+* The floorplan and scan check of CI and the spare cell report read the
+  release only.

@@ -34,6 +34,12 @@ E9     ``make eco-patch-fault`` on L16 and E7                      all four refu
 R9     ``make signoff``, the rehearsal on the release of 5a50263   accepted, routed, 179 s
 R10    the ECO variant's whole sign-off on R9's build, alone       SIGNOFF PASS, 29 checks
 R11    ``make signoff`` of 80ebc52, release then ECO variant       accepted, 143 s, SIGNOFF PASS
+E10    scan shift check of 55adbd5 on R11's ECO netlist            chain 5 breaks at the fork
+E11    ``make scan-shift-eco reset-x-eco pt-latency-eco`` of       all three passed, their
+       e9e1ebd, on copies of R11's netlists                        failing cases failed
+E12    ``make metal-eco`` of e9e1ebd from an empty build folder,   netlists equal to R11's,
+       4 threads, then the three targets of E11                    all three passed, 19.5 min
+E13    shift of the unused spare case on E12's build, a probe      16 chains passed, exit 1
 =====  ==========================================================  ==========================
 
 Runs E1, E2, E7 and E9 ran with 4 threads (``LAYOUT_THREADS=4``), and R9
@@ -269,15 +275,90 @@ random runs, as the section on the patch describes. The patch was changed,
 and E8 passed both checks on E7. The project's job was not run again on an
 ECO netlist. The sign-off equiv and rtl checks of R10 stand for it.
 
+Project checks of the ECO variant
+=================================
+
+Until e9e1ebd the scan shift, reset unknowns and pass-through latency checks
+ran on the release's netlist only, and the clone's place in its chain was
+never shifted. The scan shift check also could not pass the ECO netlist. E10
+ran it there, and the trace stopped at the clone's scan input, where two
+flops share one net.
+
+.. code-block:: text
+
+   scan_shift: 132 spare flops off the chains, 0 on them
+   scan_shift: FAIL chain 5 breaks after 614 flops with 2 scan loads
+   scan_shift: FAIL 590 scan flops neither stitched nor spare: ...
+   scan_shift: the chains do not trace from scan_in to scan_out, so no shift was simulated
+
+The check now reads the patch, accepts exactly the forks that it names and
+counts the replaced flop off the chain. The rules and what they leave
+unchecked are in *Lielupe-CE integration notes*, section *Scan chains of an
+ECO*. The trace found that ``value[1]``, the replaced flop, drives the seven
+functional pins of four OA332 gates through its QN and no scan input. The
+figures of the trace before and after are given in the table below.
+
+=============================  ==================  ==================
+Figure                         E10                 E11
+=============================  ==================  ==================
+Chain 5                        breaks at 614       1,204 flops
+Scan flops on the chains       17,610 of 18,200    18,200 of 18,200
+Spare flops on the chains      0                   1, the clone
+Chains shifted                 none                16 passed
+=============================  ==================  ==================
+
+E11 ran the three new targets and the release's ``scan-shift``,
+``reset-x-final`` and ``pt-latency`` in a build folder holding copies of
+R11's synthesized, final and ECO netlists with their stamps, so make rebuilt
+nothing. Each target first ran its failing cases, and every one failed with
+its expected message. The results are given in the table below.
+
+==================  =============  ==============================================  =======
+Target              Netlist        Result                                          Time
+==================  =============  ==============================================  =======
+scan-shift-eco      ECO            16 chains passed, 0 failed                      4.3 min
+reset-x-eco         ECO            662 cycles after reset, 0 unknown samples       56 s
+pt-latency-eco      ECO            999 cycles checked, 0 misses                    9 s
+scan-shift          final          16 chains passed, 0 failed                      8.4 min
+reset-x-final       final          662 cycles after reset, 0 unknown samples       26 s
+pt-latency          final          999 cycles checked, 0 misses                    8 s
+==================  =============  ==============================================  =======
+
+The lines below are from the ECO targets of E11.
+
+.. code-block:: text
+
+   scan-shift-eco: the unused spare on a chain, the unnamed fork and the replaced flop on a chain failed as they must
+   scan_shift: 131 spare flops off the chains, 1 on them
+   scan_shift: clone spare_b4_1_sdfh_0 forks at _006194_, and replaces u_solve_engine.u_regfile.g_context[1].g_entry[5].value[1]$_DFF_P_ on the chain
+   scan_shift: 16 chains passed, 0 failed
+   reset-x-eco: the runs without core_rst_n and without cfg_rst_n failed as they must
+   reset_x: 662 cycles after reset, 0 unknown control samples
+   pt-latency-eco: the swapped bits failed as they must
+   pt_latency: pt_out follows pt_in by exactly 2 core_clk cycles
+
+E12 built the release and the ECO from an empty build folder with
+``LAYOUT_THREADS=4 ECO_THREADS=4 SYNTH_THREADS=4``, synthesis included, in
+770 s, of which the ECO stage took 157 s. Its final and ECO netlists are
+byte for byte those of R11. The three targets then found their stamps, ran
+their failing cases and passed with the lines of E11, in 323 s, 67 s and
+8 s.
+
+The three failing scan cases are judged on the trace alone. A probe on E12's
+build (E13) ran the shift on the first of them as well, with the trace's
+lengths, and all 16 chains passed, chain 5 with 1,205 flops. The unused spare
+flop stitched into a chain is therefore found by the rule alone and not by
+the shift. The other two cases break the trace, and no shift was simulated
+on them. ``make project-checks`` was not run as a whole in E11 or E12, and
+neither was ``make signoff``.
+
 Not run
 =======
 
 The items below were not run on the ECO, and nothing in this record stands
 for them.
 
-- The project's own checks (scan shift, reset unknowns, pass-through
-  latency, Vt report, spare report) run on the release only. The clone's
-  place in the chain was not shifted by simulation.
+- The Vt report and the spare report, which read the release only.
 - Antenna repair. The kit has no antenna rules.
 - The refusals without a bad patch: a spare named twice, a missing net, a
   busy pin, a supply pin or net. The script checks them, and none was seen

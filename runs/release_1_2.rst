@@ -365,7 +365,9 @@ The items below failed, were left out or rest on less than a proof.
   reads 79.0% against 78.8% for the cells without spares.
 - The project's own checks run on the release only, not on the ECO
   variant. The clone's place in the scan chain was not shifted by
-  simulation.
+  simulation. The scan shift, reset unknowns and pass-through latency
+  checks of the ECO variant were added after the release, and E11 in
+  *Metal-only ECO rehearsal on spare cells* ran them on R11's netlists.
 - The cell target of release 1.1 (78,000) stays open in ``tb/pending``.
 - Figures that touch the SRAMs rest on its typical-only view and are
   estimates, as in release 1.1.

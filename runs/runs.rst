@@ -69,8 +69,9 @@ variant of the rehearsal patch on R9's release. R9 ran it beside the
 release's sign-off, where the kernel killed it for memory, and R10 ran it
 again alone on R9's build. R11 is the whole ``make signoff`` that runs the
 release's sign-off and then the ECO variant's, and both passed with R9's
-and R10's figures. The ECO stage's runs E1 to E9 are in *Metal-only ECO rehearsal
-on spare cells*.
+and R10's figures. The ECO stage's runs E1 to E9, and E10 to E13 of the
+project's checks on the ECO netlist, are in *Metal-only ECO rehearsal on
+spare cells*.
 
 Records
 =======
