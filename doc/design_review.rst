@@ -347,7 +347,9 @@ both recorded in *Sign-off runs R2 to R4*.
        unchanged. The bench list gained random-start runs of the reset
        tests, both resets together and each alone at its minimum length.
      - Run. The bench runs of R3, with seeds 3 and 6, and 30 random starts
-       of resets_core in Verilator on the final RTL.
+       of resets_core in Verilator on the final RTL. Seeds 10 and 18 of both
+       reset tests run in the second bench of the sign-off configuration,
+       and seeds 1 to 30 of both tests, in either power-up order, pass.
    * - DR-26
      - The CI script named the design tools outside tools/.
      - low

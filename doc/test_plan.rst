@@ -262,6 +262,30 @@ covers.
        a bad equalizer read.
      - none
 
+The bench list is at the sign-off limit of twelve runs, so four more random
+starts run as a second bench of the same testbench in the sign-off
+configuration. They are the runs below. The mutant and coverage checks run
+them, but the bench check does not, and a release run counts them for
+neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 53 30
+
+   * - Run
+     - Drives and checks
+     - Review findings
+   * - test=resets_core, random starts 10 and 18
+     - test=resets_core with ``+verilator+rand+reset+2`` and
+       ``+verilator+seed+10`` or ``+verilator+seed+18``, the two start states
+       that fired the register file's program check before the synchronized
+       reset had reached it.
+     - DR-25
+   * - test=resets_cfg, random starts 10 and 18
+     - test=resets_cfg with ``+power_up=alone +verilator+rand+reset+2`` and
+       the same two seeds.
+     - DR-25
+
 Vector files
 ============
 
@@ -526,14 +550,17 @@ Records written before a core reset are not compared after it, since they
 read as undefined until written again. The shift mode and the scan chains
 are not exercised by this bench.
 
-Two runs start from a random state, with ``+verilator+rand+reset+2`` and
-seeds 3 and 6. On the RTL before its checks waited for the synchronized
-reset, both seeds stop at the first clock edges on tracker.sv:473 and
-tracker.sv:471, so these runs would have caught that fault. On the current
-RTL, seeds 1 to 30 of both reset tests, with either power-up order, pass
-except seeds 10 and 18. These stop at the first clock edge on the register
-file's program check (solve_regfile.sv:97, two writes to one entry), which
-is still enabled without waiting for the synchronized reset. Both seeds stay
-out of the run list, because a failing run stops the mutant check, and they
-stand here as an open miss of the RTL's checks until that check waits for
-the reset.
+Two runs of the bench list and four of the second bench start from a random
+state, with ``+verilator+rand+reset+2`` and seeds 3, 6, 10 and 18. On the RTL
+before its checks waited for the synchronized reset, seeds 3 and 6 stop at
+the first clock edges on tracker.sv:473 and tracker.sv:471. On the RTL just
+before the register file's check waited for it, seeds 10 and 18 of both
+random-start reset tests stop on that check (solve_regfile.sv:97, two writes
+to entry 6 of context 2 and to entry 0 of context 0). These runs would
+therefore have caught both faults.
+
+On the current RTL, seeds 1 to 30 of test=resets_core and test=resets_cfg,
+each with both resets together and with ``+power_up=alone``, all pass (120
+runs of the bench built as the sign-off bench check builds it). Each run
+took under 0.9 s, and the twelve runs of the bench list took 6.3 s
+together. Other seeds, and random starts of the other tests, were not run.
