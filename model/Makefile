@@ -9,7 +9,7 @@ CASES   ?= ../tests/cases
 SOURCES = main.c front.c solve.c
 HEADERS = lielupe_model.h
 PROGRAM = $(BUILD)/lielupe_model
-SCENARIOS = workload latency resets_core resets_cfg errors contention saturation config \
+SCENARIOS = workload latency resets_core resets_cfg errors contention saturation rounding config \
             inflight axi
 
 .PHONY: all vectors check-vectors clean

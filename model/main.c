@@ -703,6 +703,23 @@ static void copied_antenna_symbol(scenario_t *sc, unsigned shift)
     }
 }
 
+/* One RB in which every antenna carries the same real sample on each
+ * subcarrier. With PORT_MASK 0 the residual is 6 z, so both parts of every
+ * antenna's residual are level[k] or -level[k] whatever the pilot, and every
+ * diagonal and real off-diagonal sum is 2 x (sum of level[k]^2). */
+static void equal_antenna_rb(scenario_t *sc, const unsigned level[MODEL_RE_PER_RB])
+{
+    for (unsigned k = 0; k < MODEL_RE_PER_RB; k++) {
+        uint32_t sample = (256u * level[k] + 3u) / 6u;
+        uint32_t data[4];
+
+        for (unsigned antenna = 0; antenna < 4; antenna++) {
+            data[antenna] = sample;
+        }
+        explicit_element(sc, data);
+    }
+}
+
 /* ---------------------------------------------------------------------------
  * Scenarios
  * ------------------------------------------------------------------------- */
@@ -1202,6 +1219,37 @@ static void scenario_saturation(void)
     finish(&sc);
 }
 
+/* Every real sum of a restart at 2 x 32767 gives floor(U / 4) = 32767 at
+ * E = 2, whose rounded mantissa 16384 is held at 16383 in all four rounding
+ * lanes. Sums of 2 x 32769 blended at FORGET 1 onto the held value reach the
+ * hold again. The covariance has rank one, and DIAG_LOAD 0x800 keeps its solve
+ * from saturating while every W field still moves with a held mantissa that
+ * is one unit off. */
+static void scenario_rounding(void)
+{
+    scenario_t     sc;
+    const unsigned restart_level[MODEL_RE_PER_RB] = { 51, 51, 51, 51, 51, 51,
+                                                      51, 51, 51, 51, 49, 66 };
+    const unsigned blend_level[MODEL_RE_PER_RB]   = { 52, 52, 52, 52, 52, 52,
+                                                      52, 52, 52, 52, 52, 55 };
+
+    begin(&sc, "rounding", "covariance sums at the tracker's mantissa hold", 20000, 0x5E6F7081u);
+    command(&sc, "m 1");
+    write_reg(&sc, REG_NUM_RB, 1);
+    write_reg(&sc, REG_PORT_MASK, 0x0);
+    write_reg(&sc, REG_FORGET, 1);
+    write_reg(&sc, REG_DIAG_LOAD, 0x0800);
+    write_reg(&sc, REG_SHRINK, 0);
+
+    start_symbol(&sc, random_c_init(&sc));
+    equal_antenna_rb(&sc, restart_level);
+    start_symbol(&sc, random_c_init(&sc));
+    equal_antenna_rb(&sc, blend_level);
+    command(&sc, "i");
+    read_counters(&sc);
+    finish(&sc);
+}
+
 static void scenario_config(void)
 {
     scenario_t     sc;
@@ -1527,6 +1575,7 @@ int main(int argc, char **argv)
     scenario_errors();
     scenario_contention();
     scenario_saturation();
+    scenario_rounding();
     scenario_config();
     scenario_inflight();
     scenario_axi();

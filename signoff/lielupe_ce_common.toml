@@ -14,16 +14,17 @@ related_clocks = [["core_clk", "cfg_clk"]]
 name = "fakeram_256x128"
 
 # -----------------------------------------------------------------------------
-# Random starts beyond the bench list
+# Runs beyond the bench list
 # -----------------------------------------------------------------------------
-# design.json holds the sign-off limit of twelve bench runs, so these random
-# starts of the reset tests run as a second bench of the same testbench. They
-# count for the mutant and coverage checks, but not in the bench check or at a
-# release.
+# design.json holds the sign-off limit of twelve bench runs, so the tracker's
+# mantissa hold and two more random starts of each reset test run as a second
+# bench of the same testbench. They count for the mutant and coverage checks,
+# but not in the bench check or at a release.
 [[extra_bench]]
 top      = "lielupe_ce_tb"
 files    = ["tb/lielupe_ce_tb.sv"]
-plusargs = ["+test=resets_core +verilator+rand+reset+2 +verilator+seed+10",
+plusargs = ["+test=rounding",
+            "+test=resets_core +verilator+rand+reset+2 +verilator+seed+10",
             "+test=resets_core +verilator+rand+reset+2 +verilator+seed+18",
             "+test=resets_cfg +power_up=alone +verilator+rand+reset+2 +verilator+seed+10",
             "+test=resets_cfg +power_up=alone +verilator+rand+reset+2 +verilator+seed+18"]
