@@ -262,11 +262,10 @@ covers.
        a bad equalizer read.
      - none
 
-The bench list is at the sign-off limit of twelve runs, so four more random
-starts run as a second bench of the same testbench in the sign-off
-configuration. They are the runs below. The mutant and coverage checks run
-them, but the bench check does not, and a release run counts them for
-neither.
+The bench list is at the sign-off limit of twelve runs, so five more runs
+go into a second bench of the same testbench in the sign-off configuration.
+They are listed below. The mutant and coverage checks run them, but the
+bench check does not, and a release run counts them for neither.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +274,19 @@ neither.
    * - Run
      - Drives and checks
      - Review findings
+   * - test=rounding
+     - Two 1-RB symbols with PORT_MASK 0, FORGET 1, DIAG_LOAD 0x800 and
+       SHRINK 0, in which every antenna carries the same real sample on each
+       subcarrier. Each residual part is then plus or minus a chosen level
+       whatever the pilot, so every diagonal and real off-diagonal sum is
+       twice the sum of the squared levels. The restarted first symbol has
+       sums of 2 x 32767, and the blended second one 2 x 32769 on top of the
+       stored 65532. Both give floor(U / 4) = 32767 at E = 2, so the rounded
+       mantissa is 16384 and must be held at 16383 (section Shared exponent
+       and rounding of *Lielupe-CE front end*), in all four rounding lanes.
+       The load keeps the rank-one solve from saturating, and every W field
+       of the record moves when one lane's held mantissa is off by one.
+     - none
    * - test=resets_core, random starts 10 and 18
      - test=resets_core with ``+verilator+rand+reset+2`` and
        ``+verilator+seed+10`` or ``+verilator+seed+18``, the two start states
@@ -508,9 +520,25 @@ such write selects, 14 in each context, that the two-lane program never
 uses: lane 0 never writes entries 0, 5, 9, 12, 13 and 15, and lane 1 never
 writes entries 0 to 4, 7, 11 and 14.
 
+The check was run again (``--only lock,design,bench,mutants,coverage``)
+with the second bench of section 3 added. It drew the same 30 and 20
+mutants as before and gave each the same verdict, so it again caught 27 and
+18, with the same five survivors. The second bench caught none that the
+bench list missed. That draw holds no mutant of the tracker's mantissa hold
+(tracker.sv:344). Twelve mutants of that line were therefore made by hand
+in a copy of the RTL outside the repository: the hold lost, bit 0 of 16383
+inverted and bit 14 inverted, each in one of the four rounding lanes. All
+twelve fail test=rounding on a record of its first symbol, and all twelve
+pass every run of the bench list. In the model, each of the 15 bits of the
+held value inverted and the hold lost, in each lane (64 changes), changes
+the records that it writes for test=rounding.
+
 The sign-off coverage check (``--only coverage``) passed on the same
-revision with 100% of lines and 99.70% of branches. The three branches that
-no run reached before are listed below. A separate line-coverage build of
+revision with 100% of lines and 99.70% of branches. With the second bench
+it reached 1135 of 1135 lines and 339 of 339 branches, and the bench list
+alone still reaches 99.7% of the branches, which is the figure that binds
+at a release. The three branches that no run reached before are listed
+below. A separate line-coverage build of
 the bench in Verilator showed which runs reach the first two, and both are
 reached only from the random start state, so their stimulus is not part of
 the function.
@@ -530,7 +558,9 @@ the function.
        more at OUT_SCALE 0 to reach it, which the 5-bit even exponent of
        *Lielupe-CE solve engine* cannot hold. Reasoned, not proved.
    * - tracker.sv:344, a rounded mantissa of exactly 16384
-     - Not reached, and not analysed.
+     - Reached by test=rounding of the second bench, in all four rounding
+       lanes, on a restart and on a blend. No run of the bench list reaches
+       it, so a release run still counts it as not reached.
 
 What is not checked
 ===================
@@ -564,3 +594,9 @@ each with both resets together and with ``+power_up=alone``, all pass (120
 runs of the bench built as the sign-off bench check builds it). Each run
 took under 0.9 s, and the twelve runs of the bench list took 6.3 s
 together. Other seeds, and random starts of the other tests, were not run.
+
+The second bench of section 3 runs only in the sign-off mutant and coverage
+checks, because the bench list is at its limit of twelve runs. The bench
+check does not run it, and a release run counts it for neither. At a
+release, test=rounding and random starts 10 and 18 therefore give no result,
+and tracker.sv:344 counts as not reached.
