@@ -5,12 +5,10 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage $results/vt_recovery.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $results/vt_recovery.spef
 }
+read_constraints_on_wires final
 
 set final $::env(FINAL_DIR)
 file mkdir $final

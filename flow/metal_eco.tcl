@@ -33,12 +33,10 @@ proc report_timing_summary {label} {
 # Released database, constraints and parasitics
 # -----------------------------------------------------------------------------
 load_stage $::env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+read_constraints_on_wires metal_eco
 
 set block   [ord::get_db_block]
 set library [ord::get_db]

@@ -5,9 +5,6 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage $results/route_global.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
@@ -20,4 +17,5 @@ detailed_route \
 
 save_stage route_detail
 annotate_routed route_detail
+read_constraints_on_wires route_detail
 report_stage route_detail

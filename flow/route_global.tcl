@@ -5,9 +5,6 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage $results/cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
@@ -22,11 +19,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_gl
 # Repair on global route parasitics
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_constraints_on_wires route_global
 report_stage route_global_before_repair
 
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 report_hold_classes route_global $hold_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement

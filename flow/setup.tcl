@@ -83,6 +83,37 @@ proc annotate_routed {name} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Constraints on the wires of the stage
+# -----------------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. It is read once the tree stands and
+# the stage's parasitics are in, so the choice is made on wires. With several
+# corners loaded one register serves them all, and the stage stops unless
+# it lies within port_reference_limit of each corner's own mean, which is
+# the register that sign-off picks for that corner alone.
+proc read_constraints_on_wires {stage} {
+  global port_reference_limit
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach clock {core_clk cfg_clk} {
+    set reference [lindex [at_mean_arrival $clock] 3]
+    set name [get_full_name $reference]
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set mean [::clock_arrival::mean $pins]
+      if {![dict exists $pins $reference]} {
+        error "$stage: the port reference $name of $clock has no arrival at the $corner corner"
+      }
+      set gap [expr {[dict get $pins $reference] - $mean}]
+      puts [format "port_reference %s: %s %s %s at %+.2f ps from the mean of %.1f ps" $stage $clock $corner $name $gap $mean]
+      if {abs($gap) > $port_reference_limit} {
+        error [format "%s: the port reference of %s lies %.2f ps from the %s mean, over %.1f ps" $stage $clock $gap $corner $port_reference_limit]
+      }
+    }
+  }
+}
+
 proc save_stage {name} {
   global results
   write_db  $results/$name.odb

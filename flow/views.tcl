@@ -295,10 +295,10 @@ if {$view eq "abstract"} {
 # Timing model of one mode at one corner
 # -----------------------------------------------------------------------------
 if {$view eq "liberty"} {
+  read_spef $parasitics
   set ::clock_tree_built 1
   read_sdc [model_constraints $mode_sdc]
   set_propagated_clock [all_clocks]
-  read_spef $parasitics
   set name ${design}_${mode}_$corner_name
   write_timing_model -corner $corner -library_name $name -cell_name $design $views_dir/$name.lib.body
   write_view $views_dir/$name.lib block \
@@ -328,10 +328,10 @@ if {$view eq "spef"} {
 # no other corner loads, so the library is taken off and the cell is found
 # by name at every corner.
 if {$view eq "sdc"} {
+  read_spef $parasitics
   set ::clock_tree_built 1
   read_sdc $mode_sdc
   set_propagated_clock [all_clocks]
-  read_spef $parasitics
   write_sdc -no_timestamp $reports/${design}_$mode.sdc
   set input [open $reports/${design}_$mode.sdc r]
   set text [read $input]

@@ -8,13 +8,12 @@ source [file dirname [info script]]/setup.tcl
 read_physical
 read_timing {slow SS fast FF typical TT}
 read_db $results/eco.odb
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set_parasitics
 foreach corner $timing_corners {
   read_spef -corner $corner $results/eco.spef
 }
+read_constraints_on_wires vt_recovery
 
 set block   [ord::get_db_block]
 set library [ord::get_db]
