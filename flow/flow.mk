@@ -12,7 +12,7 @@ LAYOUT_THREADS ?= 8
 PLACE_DENSITY  ?= 0.60
 PYTHON_EXE     ?= python3
 
-LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc signoff/release_1_0.def
+LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl flow/clock_classes.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc signoff/release_1_0.def
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -41,7 +41,7 @@ $$($(1)_DONE): | $(2)
 	@start=$$$$SECONDS; \
 	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }; \
-	grep -h '^stage \|^spares:\|^floorplan:\|^scan_\|^hold_classes\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
+	grep -h '^stage \|^port_reference \|^spares:\|^floorplan:\|^scan_\|^hold_classes\|^place_\|^clock_\|^route_\|^vt_\|^final:' $(LAYOUT_DIR)/logs/$(1).log || true; \
 	echo "layout: $(1) took $$$$((SECONDS - start)) s"
 	touch $$@
 
@@ -105,6 +105,15 @@ layout-picture: $(PLACED_DONE)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_picture.py $(PLACED_DEF) $(LAYOUT_PICTURE) 600
 
 # -----------------------------------------------------------------------------
+# Clock tree picture of the final layout
+# -----------------------------------------------------------------------------
+CLOCK_TREE_PICTURE := doc/clock_tree.png
+
+.PHONY: clock-tree-picture
+clock-tree-picture: $(FINAL_DONE)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/clock_tree_picture.py $(FINAL_DIR)/$(DESIGN).def $(CLOCK_TREE_PICTURE) 900
+
+# -----------------------------------------------------------------------------
 # Clock report at every corner, on the final layout
 # -----------------------------------------------------------------------------
 CLOCK_CORNERS := slow typical fast
@@ -117,3 +126,17 @@ clock-report: $(FINAL_DONE)
 	    $(PNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep '^clock_report:' $(LAYOUT_DIR)/logs/clock_report_$$corner.log || { echo "clock-report: $$corner printed no result"; status=1; }; \
 	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Flow's worst slack by mode and corner, on the final layout
+# -----------------------------------------------------------------------------
+# Each corner runs in a session of its own, as in sign-off, so that the run
+# record can set the flow's figures beside sign-off's.
+.PHONY: flow-slack
+flow-slack: $(FINAL_DONE)
+	@status=0; for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
+	  $(LAYOUT_ENV) SLACK_CORNER=$$corner SLACK_MODE=$$mode SLACK_SDC=$(abspath constraints/$$mode.sdc) \
+	    SLACK_DATABASE=$(abspath $(LAYOUT_DIR))/final.odb SLACK_SPEF=$(abspath $(LAYOUT_DIR))/vt_recovery.spef \
+	    $(PNR) scripts/flow_slack.tcl > $(LAYOUT_DIR)/logs/flow_slack_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^flow_slack:' $(LAYOUT_DIR)/logs/flow_slack_$${mode}_$$corner.log || { echo "flow-slack: $$mode $$corner printed no result"; status=1; }; \
+	done; done; exit $$status

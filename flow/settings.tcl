@@ -119,13 +119,42 @@ set clock_root_buffer     BUFx12f_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size    24
 set clock_cluster_diameter 40
+
+# Without a skew limit the tree builder spends skew on setup, which left
+# pass-through registers 17 ps from the mean in a tree stage trial. Limits
+# of 15 and 20 ps both gave a balanced tree.
+set clock_max_skew        15
+set clock_buffer_distance 60
 set sram_clock_gate       ICGx1_ASAP7_75t_R
-set sram_clock_levels     2
-set sram_clock_gate_sized ICGx3_ASAP7_75t_R
+
+# SRAM branch choices, searched by the tree stage against the plan's offset
+set sram_branch_depths    {4 5 6}
+set sram_branch_drivers   {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set sram_gate_masters     {ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_L}
+set sram_feed_ratio       1.20
+set sram_offset_target    50
+set sram_offset_tolerance 10
+set sram_offset_window    {5 106}
+
+# Register classes and port registers against the mean
+set class_limit           10
+set clock_port_window     15
+set gate_delay_buffers    {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set late_class_options    {
+  {0 BUFx12f_ASAP7_75t_L}
+  {0 BUFx12f_ASAP7_75t_SL}
+  {1 kept}
+  {1 BUFx12f_ASAP7_75t_L}
+}
 set latency_buffer        BUFx4_ASAP7_75t_R
+set latency_buffer_fast   BUFx4_ASAP7_75t_L
 set latency_tolerance     10
 set latency_stages_max    24
-set hold_margin           10
+
+# Margins from the plan's sign-off targets and the flow to sign-off gap
+set setup_margin          25
+set hold_margin           14
+set port_reference_limit  1.0
 
 # Repair leaves this much of each slew and capacitance limit, in percent,
 # for the step from estimated to extracted wires.
@@ -148,9 +177,8 @@ set route_iterations      64
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
-# Routed hold under this margin is repaired, because sign-off's worst hold
-# came out 8 ps below the flow's on the first routed layouts.
-set eco_hold_margin       10
+# Routed hold under this margin is repaired
+set eco_hold_margin       14
 
 # -----------------------------------------------------------------------------
 # Metal-only ECO
@@ -167,7 +195,7 @@ set vt_batch              2000
 set vt_batch_min          16
 set vt_skip_max           24
 set vt_slack_floor        20
-set vt_setup_margin       15
+set vt_setup_margin       25
 
 # -----------------------------------------------------------------------------
 # Fill
