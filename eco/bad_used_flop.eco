@@ -7,4 +7,4 @@
 # Refusal: spare spare_b4_1_sdfh_0 is already in use: input CLK is off spare_b4_1_tie
 use        spare_b4_1_sdfh_0
 disconnect spare_b4_1_sdfh_0/SE
-connect    spare_b4_1_sdfh_0/SE  _052360_
+connect    spare_b4_1_sdfh_0/SE  _050355_

@@ -6,4 +6,4 @@
 # Refusal: spare spare_b4_5_inv_0 is already in use: its dont_touch is clear
 use        spare_b4_5_inv_0
 disconnect spare_b4_5_inv_0/A
-connect    spare_b4_5_inv_0/A  _026184_
+connect    spare_b4_5_inv_0/A  _023643_
