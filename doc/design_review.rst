@@ -556,3 +556,145 @@ layout and sign-off runs are listed in the run table, and the ECO runs in
      - Run. R10 ran the ECO variant's sign-off alone on R9's build. R11, a
        whole make signoff from a clean checkout of 80ebc52, ran the two in
        turn, and both ended SIGNOFF PASS.
+
+Reading of release 1.2 and the release 1.3 plan
+===============================================
+
+Release 1.3 rebuilds the clock tree, times the port budgets in the flow as
+sign-off times them and sets the flow's margins from the sign-off targets,
+with the function, the interface and the spares of release 1.2. A reading of
+what landed for 1.2 found DR-44 to DR-50, and a reading of the 1.3 plan found
+DR-51 to DR-55. The layout runs are recorded in *Release 1.3 clock tree and
+port timing*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-44
+     - The tree stage built the tree without the eight SRAM gates and then
+       hung them all on one second-level net, which the tree builder had
+       balanced without their load (49.2 fF against 20.6 fF on its sibling,
+       62.7 ps of slew at SS against 30.1 ps). Every register below it came
+       one slow stage late, and the skew over all registers rose from
+       39.1 ps in R4 to 96.4 ps in R7.
+     - high
+     - The gates hang from one driver of their own, on the tree net that
+       the tree stage picks by depth, driver and gate flavour against the
+       plan's offset, and the net that feeds it may carry at most 20% more
+       load than its siblings. The plan derives the offset from the SRAM's
+       hold and the read paths.
+     - Run. The tree stage of L19 and L20 and the clock report of R12.
+   * - DR-45
+     - R9's worst setup path was read as launching from a free register
+       37 ps after its gated capture register. The figure set the late
+       launch arrival against the early capture arrival, so it holds the
+       derates on the whole clock path. With arrivals of one kind the pair
+       rb[7] to lane_difference[60] was 1.5 ps apart on R9's final database,
+       and the gated groups lay within 10 ps of the free registers' mean
+       at SS.
+     - low
+     - The tree is built under a skew limit of 15 ps, and the clock report
+       gives the mean arrival of the free registers and of every group of
+       clock gates, failing at SS on a class more than 10 ps from the mean.
+     - Run. The class reports of the tree stage of L20 and of the clock
+       report of R12.
+   * - DR-46
+     - Every stage from the tree on read the SDC before its parasitics, and
+       with two or three corners loaded, so the flow chose another port
+       reference than sign-off. In the 1.1 trial the flow read +10.1 ps of
+       hold on pt_in where sign-off read +2.5 ps.
+     - high
+     - Each stage reads the SDC once its estimate or extraction is in, and
+       stops unless the shared reference register lies within 1 ps of the
+       mean at each loaded corner. The flow's final slack is also timed one
+       corner a session (make flow-slack).
+     - Run. The port reference lines of every stage of L20, and the
+       correlation table of R12. The gap on the pass-through inputs stays
+       over 3 ps (DR-50).
+   * - DR-47
+     - The ECO variant's netlist had no scan shift, reset unknowns or
+       pass-through latency check, and the scan check refused the
+       rehearsal's own spare flop on a chain.
+     - medium
+     - make signoff runs the three checks on the ECO netlist too. The scan
+       check reads the patch, accepts exactly its forks and replacements,
+       counts the replaced flop as off the chain and shifts through the
+       clone.
+     - Run. E11 and E12, and the project checks of R12 on the 1.3
+       rehearsal.
+   * - DR-48
+     - The test plan named the register file's program check as the cause
+       of two failing random-start seeds, which had waited for the reset
+       since e195cb2. The mantissa hold at tracker.sv:344 was never reached.
+     - low
+     - Seeds 1 to 30 of both reset tests were run, and seeds 10 and 18 of
+       both run as a second sign-off bench, since the design's bench list
+       is at the design check's limit of 12 runs. test=rounding reaches the
+       hold in all four lanes.
+     - Run. 120 random starts passed, and test=rounding kills twelve hand
+       mutants of the hold. The second bench counts only in the mutant and
+       coverage checks.
+   * - DR-49
+     - The register file decoded 42 lane write selects that the two-lane
+       program never uses.
+     - low
+     - The generator emits each lane's write mask with the program, for two
+       and three lanes, and an unused pair has no comparator. An assertion
+       fires on a write outside the mask.
+     - Run. Both solve benches, the sign-off bench checks and a wrong mask,
+       which the assertion caught. Synthesis gave 49 um2 less area and 17
+       more cells.
+   * - DR-50
+     - Vt recovery kept at most 15 ps of setup and the repairs 10 ps of
+       hold, below the sign-off figures of release 1.1 (+21.0 and +7.9 ps)
+       plus the flow to sign-off gap.
+     - high
+     - The plan derives 25 ps of setup and 14 ps of hold from the targets
+       and the gap measured on L18, and every repair stage and Vt recovery
+       keep them.
+     - Run. Sign-off of R12. The pass-through hold gap of 4.8 ps on L18
+       misses the 3 ps target and is listed open.
+   * - DR-51
+     - The plan's ECO checks as first written would have failed on the
+       rehearsal's own fork and on the flop it replaces, not only on an
+       unused spare.
+     - medium
+     - The rule names the clone, the replaced flop and the one scan input
+       the clone takes, all read from the patch.
+     - Run. E11, with failing cases for an unused spare on a chain, a fork
+       that the patch does not name and a replaced flop that drives a scan
+       input again.
+   * - DR-52
+     - The plan's per-corner port timing would still have chosen the port
+       reference before the parasitics, and with several corners loaded.
+     - high
+     - As DR-46.
+     - Run. As DR-46.
+   * - DR-53
+     - The plan kept the 15 ps of setup and 10 ps of hold below the
+       sign-off margins they must give.
+     - high
+     - As DR-50.
+     - Run. As DR-50.
+   * - DR-54
+     - The SRAM offset that the plan asked for could not be placed by the
+       tree builder, and the tap's depth gives it only in whole stages,
+       bounded by the hold buffers of R4 (at the mean) and L13 (one level
+       too early).
+     - medium
+     - The tree stage searches tap depth, driver and gate flavour for the
+       FF target inside the SS window, and stops the flow if none meets it.
+     - Run. The tree stage of L20.
+   * - DR-55
+     - The register file's program check, named as the cause of the two
+       failing seeds, had waited for the synchronized reset since before
+       release 1.1.
+     - low
+     - As DR-48.
+     - Run. As DR-48.

@@ -488,10 +488,136 @@ Static IR drop stays within 3% per rail (18.9 mV at 0.63 V) with each SRAM
 counted at 3.5 mW while accessed, so the eight SRAMs draw at most 28 mW, or
 44 mA.
 
-core_clk enters at the middle of the north edge and is distributed by a
-balanced trunk to leaf clusters. The SRAM clock pins are taken off the macro
-tree and joined to the register tree. cfg_clk's tree is balanced to
-core_clk's at the registers that cross between them.
+core_clk enters at the middle of the north edge. Its tree is described in
+`Clock tree`_.
+
+Clock tree
+==========
+
+Structure
+---------
+
+core_clk enters at the middle of the north edge and drives a root buffer
+and a trunk buffer, both BUFx12f, from which the tree builder fans out to
+leaf clusters of at most 24 registers within 40 um. The tree builder sees
+every register, free or behind any of the design's clock gates, and builds
+one tree balanced over all of them under a skew limit of 15 ps. Without a
+limit it spends skew on setup paths, which in release 1.2 left port
+registers up to 26 ps from the mean. Clock wires run on M4 to M7 and are
+estimated with M5's values.
+
+The eight SRAM clock pins are not sinks of that tree. The tree builder
+would put the macros on an early tree of their own, so each SRAM's gate
+waits outside with its net to the macro intact until the register tree
+stands. The gates then form a designed branch, described below.
+
+cfg_clk has a tree of its own, whose root gets delay buffers until its mean
+arrival at the registers meets core_clk's at SS within 10 ps, because paths
+between the clocks see both trees.
+
+SRAM clock branch
+-----------------
+
+Each SRAM's gate is resized to ICGx3 and set beside the macro's clock pin.
+The eight gates hang from one BUFx12f driver of their own, which takes its
+clock from a tree net beside that net's pin nearest the gates. The net that
+feeds the driver may carry at most 20% more load than the mean of its
+sibling nets, those driven from the same net above it, and the tree stage
+stops otherwise. Release 1.1 hung the gates themselves on one tree net, whose
+load grew to 49.2 fF against 20.6 fF on its sibling, and every register
+below it came one slow stage late. A feed without siblings, such as the
+trunk, drives every register and so moves none against another, and is
+held to 20% over its own load before the driver instead.
+
+The macro clock's offset from the register mean is set by the SRAM's 50 ps
+input hold and 50 ps setup and by its read data paths. Each picosecond by
+which the macro clock comes earlier adds a picosecond of hold to the paths
+into the SRAM and takes one from the paths out of it, and the reverse for
+setup. The final database of release 1.2 (R9) gave the slacks below at the
+offset it had, timed one corner a session on its final extraction. Offsets
+here and in the clock report take each latency halfway between its early
+and late arrival, as sign-off reads it.
+
+======  ========  ===========  ===========  ===========  ===========
+Corner  Offset    Input hold   Read hold    Input setup  Read setup
+======  ========  ===========  ===========  ===========  ===========
+SS      61.4 ps   +80.3 ps     +68.8 ps     +602.4 ps    +743.3 ps
+FF      42.7 ps   +20.1 ps     +115.8 ps    not binding  not binding
+======  ========  ===========  ===========  ===========  ===========
+
+The worst input is a write data register of u_track_sram[2] into its
+wd_in pin, and the worst read path runs from rd_out to the read data bank.
+Keeping every hold at the flow's 14 ps margin (`Flow margins`_) without a
+hold buffer bounds the offset from below by the input hold and from above
+by the read hold. Setup, at the 25 ps margin, binds only far outside these
+bounds, which are given below.
+
+======  ============================  ============================
+Corner  Least offset                  Greatest offset
+======  ============================  ============================
+SS      61.4 - (80.3 - 14) = -4.9     61.4 + (68.8 - 14) = 116.2
+FF      42.7 - (20.1 - 14) = 36.6     42.7 + (115.8 - 14) = 144.5
+======  ============================  ============================
+
+FF binds. The target there is 50 ps, met within 10 ps, which keeps the
+offset at least 3 ps above its least value for the difference between the
+tree stage's estimate and the final extraction. At SS the offset must lie
+from 5 to 106 ps, 10 ps inside its bounds. A single SS target would not
+serve, since the branch's ratio of slow to fast delay depends on the
+flavour of its gates and the length of its wire, and ranged from 1.5 to 2.3
+over the tree stage's trials. The tree stage tries each tap depth from two
+to six buffers below the clock port, a BUFx12f or BUFx6f driver in RVT or
+LVT and RVT or LVT gates, and keeps the set nearest the FF target that
+meets the SS window and the feed's load rule. The records bound the offset from both sides as well. The macro clock
+at the mean (release 1.0) put 749 SRAM inputs under the margin at the tree
+stage, and a gate three levels up (layout L13) put 489 functional endpoints
+under it instead.
+
+Register classes
+----------------
+
+The project's clock report and the tree stage give the mean arrival of each
+class of register against the mean over all core_clk registers: the free
+registers, the registers behind each group of clock gates (gates grouped by
+name without their indices), pass-through stage 1 and stage 2, the SRAM
+clock pins and the cfg_clk registers. Every register class lies within
+10 ps of the mean at SS. A group of gates whose registers come more than
+10 ps early gets one delay buffer ahead of each gate, the fastest that
+brings it within the limit. The SRAM clock pins are the one deliberate
+offset, for the reasons above.
+
+Every register on a port path lies within 15 ps of the mean clock arrival
+at SS, TT and FF, the target that the clock report checks, within the
+30 ps that the port budgets allow.
+
+Flow margins
+------------
+
+Sign-off must give at least +21.0 ps of setup at SS and +7.9 ps of hold at
+FF in func mode, the figures of release 1.1. The flow's margins are these
+figures plus the gap between the flow's final timing and sign-off's. The
+gap was measured on layout L18 (see *Release 1.3 clock tree and port
+timing*), whose flow times each corner in a session of its own and reads
+the constraints after the extraction, as sign-off does.
+
+============  ==========  ==========  =====  ==============  ==========
+Check         Flow, L18   Sign-off    Gap    Target          Margin
+============  ==========  ==========  =====  ==============  ==========
+Setup, SS     +25.0 ps    +24.9 ps    -0.1   +21.0 ps        25 ps
+Hold, FF      +12.2 ps    +7.7 ps     -4.5   +7.9 ps         14 ps
+============  ==========  ==========  =====  ==============  ==========
+
+Setup also read 0.4 ps below the flow in R9. The setup margin is therefore
+21.0 + 0.4 = 21.4 ps rounded up to 25 ps, and the hold margin
+7.9 + 4.5 = 12.4 ps rounded up to 14 ps, where release 1.2 kept 15 and
+10 ps. Setup repair at the tree and global route stages aims at 25 ps, the
+routed ECO repairs where setup falls below 25 ps or hold below 14 ps, and
+Vt recovery keeps 25 ps of setup and 14 ps of hold, or what the routed
+design had where that is less. The hold gap comes from the two
+extractions. On the worst pass-through input sign-off's extraction gave the
+input buffer's net 7.7 fF against the flow's 9.6 fF, so its data arrived
+4.6 ps sooner, and its clock to pass-through stage 1, whose branch runs
+long wires through the macro band, 5.5 ps later.
 
 Scan and Vt mix
 ===============
