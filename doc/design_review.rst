@@ -589,7 +589,7 @@ port timing*.
        plan's offset, and the net that feeds it may carry at most 20% more
        load than its siblings. The plan derives the offset from the SRAM's
        hold and the read paths.
-     - Run. The tree stage of L19 and L20 and the clock report of R12.
+     - Run. The tree stage of L21 and the clock report of R12.
    * - DR-45
      - R9's worst setup path was read as launching from a free register
        37 ps after its gated capture register. The figure set the late
@@ -698,3 +698,26 @@ port timing*.
      - low
      - As DR-48.
      - Run. As DR-48.
+   * - DR-56
+     - The register file masks changed the mutant draw, and mutant 109 (lane
+       1's select of entry 5 in context 2 with its context term stuck at 1)
+       survived the bench.
+     - low
+     - No change to the design. A check over the program's schedule places
+       every lane's writes of each entry by every RB that can run beside an
+       RB of another context, and an sby proof on solve_seq fixes the job
+       spacing and the context order that the check relies on.
+     - Run. make -C tests/solve selects and spacing, each seen to fail on a
+       bad input. The check finds mutant 109's select unreachable. Two steps
+       of the argument were read from the RTL and not proved.
+   * - DR-57
+     - The clock report read late arrivals while sign-off reads each
+       latency halfway between early and late, and the tree stage matched
+       cfg_clk's delay chain on estimated wires. L19's final layout had
+       cfg_clk 22.2 ps late at SS by the mid reading.
+     - medium
+     - The clock report and the SRAM offsets read mid arrivals. The ECO
+       stage swaps chain buffers to LVT on the extraction until cfg_clk's
+       mid mean lies within 5 ps of core_clk's at SS.
+     - Run. The ECO stage and clock report of L21 (0.1 ps at the stage,
+       -0.1 ps in the report).

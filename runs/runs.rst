@@ -49,6 +49,12 @@ T1     L16 and an SRAM gate driver   sign-off      6.0        0      7.0        
 R9     clean checkout of 5a50263     sign-off      13.1       0      5.8         0         0      13,559 um²
 R10    ECO variant of R9             sign-off      13.1       0      5.8         0         0      13,559 um²
 R11    clean checkout of 80ebc52     sign-off      13.1       0      5.8         0         0      13,559 um²
+L17    SRAM driver, 1.2 RTL          GDS           25.2       0      12.0        n/a       n/a    n/a
+L18    masks, skew limit             GDS           25.0       0      12.0        n/a       n/a    n/a
+L19    tap search, 14 ps hold        GDS           25.2       0      14.1        n/a       n/a    n/a
+L20    cfg_clk trimmed, late         GDS           25.2       0      14.1        n/a       n/a    n/a
+L21    cfg_clk trimmed, mid          GDS           25.2       0      14.1        n/a       n/a    n/a
+R12    clean checkout of e94f208     sign-off      30.2       0      11.8        0         0      13,625 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -72,6 +78,13 @@ release's sign-off and then the ECO variant's, and both passed with R9's
 and R10's figures. The ECO stage's runs E1 to E9, and E10 to E13 of the
 project's checks on the ECO netlist, are in *Metal-only ECO rehearsal on
 spare cells*.
+L17 to L21, the tree stage trials T2 to T5 and R12 are recorded in
+*Release 1.3 clock tree and port timing*. L18 and L19 also ran the sign-off
+slack and clocks checks alone (``--only slack,clocks``), which gave setup
++24.9 and +30.2 ps and hold +7.7 and +11.8 ps. L17 to L20 ran from working
+trees between a7d30c5 and 7d58a4b, and L21 from the working tree whose
+layout files 7d58a4b committed. L21's final DEF equals R12's byte for byte,
+and L20 and L21 differ only in the cfg_clk trim.
 
 Records
 =======
@@ -97,3 +110,6 @@ decided something.
   power by class, worst paths, R9 and R11).
 - *Metal-only ECO rehearsal on spare cells* (the patch format and check, the
   rehearsal patch, and R10).
+- *Release 1.3 clock tree and port timing* (the balanced tree and its SRAM
+  branch, register classes, port timing in the flow against sign-off, the
+  flow's margins and their cost, and R12).
