@@ -19,11 +19,30 @@ specified in *Lielupe-CE interface*, and the floorplan and budgets in
 *Lielupe-CE plan*. This document gives what the chip must provide and what
 it can rely on.
 
-Measured figures come from release run R9, ``make signoff`` from a clean
-clone of the release 1.2 commit, and from ``make integration-tables`` on its
+Measured figures come from release run R12, ``make signoff`` from a clean
+clone of the release 1.3 commit, and from ``make integration-tables`` on its
 build folder, which reads the final layout, the hand-off views and the
 sign-off report of that run. Each table names its source in its last column
-or in the sentence that introduces it.
+or in the sentence that introduces it. The scan chain lengths and the
+results of the project's scan shift and pass-through latency checks come
+from R12's project checks.
+
+Release 1.3
+===========
+
+Release 1.3 rebuilds the clock tree and keeps the ports, the pins and the
+outline of release 1.2. The sign-off frozen check of R12 found no change of
+ports, pins or outline against the final DEF of release 1.0, and its rebuilt
+check found the LEF abstract, the timing models, the SDC views and the spare
+map of the release equal to those that R12 built. The LEF abstract is
+byte-identical to that of release 1.2, so its pins and obstructions stand as
+they were.
+
+What changes for the chip is listed below.
+
+* The clock tree is new (`Clock tree`_). The timing models and the SDC views
+  changed with it, so the chip must read them from this release's views.
+* Every measured table of these notes is of release run R12.
 
 Release 1.2
 ===========
@@ -42,9 +61,9 @@ What changes for the chip is listed below.
 * A metal-only ECO path can change the function on the released base layers
   (`ECOs`_). An ECO delivers new metal and via layers, a new netlist and
   new parasitics, and leaves the LEF abstract as it is.
-* Every measured table of these notes is of release run R9. The clock tree
-  arcs of the timing models moved against those of release 1.1, so the
-  chip must read them from this release's views.
+* The measured tables of release 1.2 were of release run R9. The clock
+  tree arcs of the timing models moved against those of release 1.1, so
+  the chip had to read them from that release's views.
 
 Release 1.1 gated the clock of each SRAM and of the SRAM wrappers' banks,
 which made the clock tree deeper, and cut the workload power at TT from
@@ -60,15 +79,15 @@ Outline
 The block is a rectangle of class BLOCK with its origin at the lower left
 corner of the die. The abstract has no SYMMETRY statement, and the pin map
 below holds for orientation R0. The outline is given in the table below,
-from R9's final database.
+from R12's final database.
 
 =================  ==========================  ==============
 Item               Value                       Source
 =================  ==========================  ==============
-Die                204.12 x 233.01 um          R9
-Core               199.80 x 228.69 um          R9
-Core offset        2.16 um on every side       R9
-Aspect ratio       1.145 (core)                R9
+Die                204.12 x 233.01 um          R12
+Core               199.80 x 228.69 um          R12
+Core offset        2.16 um on every side       R12
+Aspect ratio       1.145 (core)                R12
 =================  ==========================  ==============
 
 The eight SRAMs stand in one row along the south edge of the core, 84 um
@@ -78,7 +97,7 @@ Pin map
 -------
 
 Every signal pin is a rectangle that touches the die edge, on the layer
-given in the table below, as R9's abstract places it. Positions are the pin
+given in the table below, as R12's abstract places it. Positions are the pin
 centres, measured along the edge from the origin. The south edge has no pin.
 
 =====  ===================  ====  =====  ====================  ===========  ================
@@ -111,7 +130,7 @@ Supply pins
 
 The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide, running
 from y = 2.151 to 230.859 um. The chip's grid connects to them from above.
-Their positions in R9's abstract are given in the table below.
+Their positions in R12's abstract are given in the table below.
 
 =====  ======  ==========================================
 Net    Straps  Left edge of each strap (um)
@@ -124,7 +143,7 @@ Blockages and routing layers
 ----------------------------
 
 The abstract obstructs M1 to M9 over the whole die and leaves open only each
-pin, grown by its layer's minimum spacing. In R9's abstract that leaves
+pin, grown by its layer's minimum spacing. In R12's abstract that leaves
 one rectangle each on M1 to M3, M7 and M8, and 567, 145, 297 and 22
 rectangles on M4, M5, M6 and M9. No routing layer is left free over
 the block, so the chip routes around it. The only signal that crosses the
@@ -136,21 +155,21 @@ Static IR drop
 --------------
 
 The specification limits static IR drop to 3% per rail, with each SRAM
-counted at 3.5 mW while accessed, and R9 held the block within it. Sign-off
+counted at 3.5 mW while accessed, and R12 held the block within it. Sign-off
 feeds each supply net over its block pins, the M9 straps, so the share
 assumed at the block's pins is zero. The chip's own drop to the straps adds
 to the block's and must come out of the chip's share of the supply budget.
-If both levels share the specification's 3%, R9 leaves the chip the share in
+If both levels share the specification's 3%, R12 leaves the chip the share in
 the table below.
 
 =====  ===========  ===============  ======
 Rail   Block drop   Left to 3%       Source
 =====  ===========  ===============  ======
-VDD    1.25%        1.75%            R9
-VSS    1.09%        1.91%            R9
+VDD    1.44%        1.56%            R12
+VSS    1.35%        1.65%            R12
 =====  ===========  ===============  ======
 
-The supply must deliver the power in the table below, which R9's sign-off
+The supply must deliver the power in the table below, which R12's sign-off
 gives for the workload run of the testbench (test=workload) in func mode at
 TT. The SRAM figure is what the macro's typical Liberty view states plus the
 specification's 3.5 mW for each SRAM, which the power check charges in every
@@ -159,9 +178,9 @@ cycle, so the total is an estimate.
 ======================  ========  ======
 Part                    Power     Source
 ======================  ========  ======
-Whole block             48.9 mW   R9
-Eight SRAMs             29.6 mW   R9
-Leakage, whole block    1.08 mW   R9
+Whole block             49.45 mW  R12
+Eight SRAMs             29.64 mW  R12
+Leakage, whole block    1.08 mW   R12
 ======================  ========  ======
 
 Clocks
@@ -190,41 +209,59 @@ timed against cfg_clk, and every other functional port against core_clk.
 
 In the scan shift mode both clocks run at 100 MHz with scan_en high.
 
+Clock tree
+----------
+
+The core_clk tree is balanced over every register, free or behind a clock
+gate, under a skew limit of 15 ps. The eight SRAM clock gates hang from a
+driver of their own, clkbuf_sram_driver, which the tree stage chooses so
+that the SRAM clock pins come 50 ps ahead of the register mean at FF, within
+10 ps (*Lielupe-CE plan*, section *Clock tree*). cfg_clk has a tree of its
+own.
+
+The project's clock report reads each latency halfway between its early and
+late arrival, as sign-off does. Read that way, the clocks check of R12's
+sign-off found every port register within 9.0, 9.9 and 10.5 ps of the mean
+at SS, TT and FF, and a clock skew of 20.3 ps.
+
 Insertion delay and skew
 ------------------------
 
 The insertion delay from each clock pin to the block's registers is given in
 the table below, in ps, as ``scripts/integration_tables.tcl`` measures it on
-R9's final database with its final extraction (late arrivals at every
+R12's final database with its final extraction (late arrivals at every
 register and SRAM clock pin, one corner a session). Skew is the spread over
 all registers of the clock, and the last column gives the port register
 farthest from the mean. The spare flops have their clock tied low and are
-not counted.
+not counted. The table reads late arrivals, as R9's did, and not the
+halfway latencies of the clock report and sign-off, so its figures differ in
+kind from the sign-off figures above.
 
 ======  ===========================  =====  ===========================  =====  =====================
 Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
 ======  ===========================  =====  ===========================  =====  =====================
-SS      225.4 / 299.2 / 323.1        97.6   303.5 / 305.5 / 306.6        3.2    +23.9 (core_clk)
-TT      158.9 / 218.2 / 240.9        82.0   212.0 / 213.9 / 215.0        3.0    +22.7 (core_clk)
-FF      121.5 / 173.0 / 194.5        73.1   159.8 / 161.7 / 162.8        3.0    +21.6 (core_clk)
+SS      277.9 / 353.9 / 365.4        87.5   346.3 / 347.6 / 348.3        2.0    -10.3 (core_clk)
+TT      191.7 / 260.5 / 269.1        77.4   245.6 / 246.6 / 247.2        1.6    +8.6 (core_clk)
+FF      143.9 / 207.7 / 217.5        73.6   187.3 / 188.1 / 188.9        1.6    +9.8 (core_clk)
 ======  ===========================  =====  ===========================  =====  =====================
 
-The core_clk minimum is the clock pin of an SRAM, whose clock gate stands
-beside the macro. The worst port register is a second-stage register of the
-pass-through bus at every corner.
+The core_clk minimum and skew count the SRAM clock pins, which their branch
+puts ahead of the registers by design. The worst port register is the valid
+register of the DMRS input at SS and a second-stage register of the
+pass-through bus at TT and FF.
 
 The timing models carry the clock tree as min_clock_tree_path and
 max_clock_tree_path arcs. Their rising values at zero input slew are given in
-the table below, in ps, as the same script reads them from R9's func models.
+the table below, in ps, as the same script reads them from R12's func models.
 The chip's tree must allow for this insertion when it balances the block's
 clock pins against the registers that talk to the block.
 
 ======  =====================  =====================
 Corner  core_clk min / max     cfg_clk min / max
 ======  =====================  =====================
-SS      190.73 / 290.15        271.51 / 282.58
-TT      135.08 / 217.96        191.02 / 199.01
-FF      104.43 / 177.46        144.71 / 151.04
+SS      236.31 / 331.35        312.57 / 323.08
+TT      163.92 / 245.30        222.49 / 229.73
+FF      124.39 / 199.60        170.70 / 176.04
 ======  =====================  =====================
 
 Resets
@@ -289,39 +326,39 @@ Measured against the budgets
 
 The worst slack of each interface against these budgets, in func mode, is
 given in the table below in ps, as ``scripts/port_slack.tcl`` measures it
-one corner a session. The first figure of each pair is OpenSTA's on R9's
+one corner a session. The first figure of each pair is OpenSTA's on R12's
 final DEF with its final extraction, the second the router's own timer on
-R9's final database. Both read ``constraints/func.sdc`` of the release.
+R12's final database. Both read ``constraints/func.sdc`` of the release.
 
 ==================  ===============  ===============  =============
 Interface           Setup, SS        Hold, FF         Source
 ==================  ===============  ===============  =============
-DMRS input          199.3 / 194.7    9.6 / 11.9       R9
-dmrs_ready          227.6 / 195.6    136.4 / 115.9    R9
-pt_in               231.1 / 226.4    4.1 / 6.4        R9
-pt_out              96.0 / 64.0      68.0 / 47.5      R9
-Equalizer inputs    30.5 / 22.2      11.5 / 13.6      R9
-Equalizer outputs   212.6 / 180.7    63.7 / 43.2      R9
-AXI4-Lite inputs    547.5 / 547.0    10.5 / 10.3      R9
-AXI4-Lite outputs   683.1 / 682.9    55.9 / 52.7      R9
-scan_in             112.3 / 107.6    6.1 / 8.5        R9
-scan_out            125.8 / 94.0     61.5 / 34.9      R9
-Resets              958.7 / 958.7    not timed        R9
+DMRS input          196.3 / 196.3    18.0 / 18.0      R12
+dmrs_ready          311.4 / 273.5    98.4 / 79.7      R12
+pt_in               204.3 / 204.2    15.7 / 15.7      R12
+pt_out              98.2 / 64.2      77.7 / 54.6      R12
+Equalizer inputs    59.1 / 52.7      16.0 / 15.9      R12
+Equalizer outputs   256.7 / 222.6    52.3 / 29.2      R12
+AXI4-Lite inputs    558.1 / 557.8    15.2 / 14.9      R12
+AXI4-Lite outputs   680.0 / 674.5    54.7 / 51.6      R12
+scan_in             192.2 / 192.2    21.8 / 21.8      R12
+scan_out            76.9 / 45.5      48.9 / 18.8      R12
+Resets              957.3 / 957.3    not timed        R12
 ==================  ===============  ===============  =============
 
 The two timers refer the port delays to different registers near the mean.
 For an output, OpenSTA also takes that register's late arrival at setup and
 its early arrival at hold, which is the optimistic side of each, and the
 router's timer takes the other side. The output slacks therefore read up to
-32 ps lower at setup and 27 ps lower at hold in the router's timer. The
-inputs differ by up to 8.3 ps at setup and 2.4 ps at hold. Sign-off runs
+38 ps lower at setup and 30 ps lower at hold in the router's timer. The
+inputs differ by up to 6.4 ps at setup and 0.3 ps at hold. Sign-off runs
 OpenSTA with its own extraction.
 
 At the pins, from the timing models
 -----------------------------------
 
 The table below gives the worst figure of each interface at the block's pins
-in ps, from R9's func models, as ``scripts/model_pins.tcl`` reads them in
+in ps, from R12's func models, as ``scripts/model_pins.tcl`` reads them in
 OpenSTA with propagated clocks, zero input slew and 4 fF on every output.
 Setup and hold are referred to the clock edge at the block's clock pin, and
 clock-to-output runs from that edge to the output pin, with the chip's 5%
@@ -331,20 +368,20 @@ models`_).
 ==================  ===============  ===============  ===============  ===============
 Interface           Figure           SS               TT               FF
 ==================  ===============  ===============  ===============  ===============
-DMRS input          setup / hold     88.1 / 171.8     40.2 / 137.5     14.5 / 118.7
-pt_in               setup / hold     -64.1 / 199.6    -65.5 / 155.3    -63.3 / 132.5
-Equalizer inputs    setup / hold     211.1 / 190.8    140.6 / 141.3    109.3 / 117.0
-AXI4-Lite inputs    setup / hold     33.2 / 220.5     8.8 / 158.8      -2.7 / 122.5
-scan_in             setup / hold     78.2 / 199.4     33.0 / 147.0     9.5 / 122.2
-dmrs_ready          clock-to-output  534.4 - 627.7    372.3 - 434.1    279.8 - 324.6
-pt_out              clock-to-output  384.7 - 659.0    274.0 - 458.0    211.5 - 346.5
-Equalizer outputs   clock-to-output  378.3 - 592.6    268.8 - 410.2    207.2 - 307.3
-AXI4-Lite outputs   clock-to-output  393.3 - 496.5    272.1 - 339.5    202.6 - 249.8
-scan_out            clock-to-output  384.8 - 631.3    274.7 - 444.3    207.8 - 337.8
+DMRS input          setup / hold     40.7 / 231.9     9.7 / 176.1      -10.8 / 148.4
+pt_in               setup / hold     -82.2 / 248.3    -80.5 / 192.8    -77.9 / 161.4
+Equalizer inputs    setup / hold     135.9 / 234.5    86.7 / 182.1     66.5 / 150.3
+AXI4-Lite inputs    setup / hold     -20.8 / 248.1    -26.6 / 182.0    -26.7 / 142.1
+scan_in             setup / hold     -52.6 / 239.3    -46.9 / 170.7    -47.1 / 144.6
+dmrs_ready          clock-to-output  511.0 - 594.6    364.9 - 420.4    279.7 - 321.9
+pt_out              clock-to-output  465.2 - 707.6    333.7 - 492.7    259.2 - 372.0
+Equalizer outputs   clock-to-output  411.5 - 599.3    298.0 - 423.0    233.7 - 323.2
+AXI4-Lite outputs   clock-to-output  428.9 - 543.2    299.6 - 374.0    225.6 - 278.0
+scan_out            clock-to-output  447.8 - 731.1    311.5 - 512.0    233.1 - 388.4
 ==================  ===============  ===============  ===============  ===============
 
 Each clock-to-output entry gives the least early and the largest late figure
-of the interface. R9's shift model at SS gives the same figures as its func
+of the interface. R12's shift model at SS gives the same figures as its func
 model at SS.
 
 Using the timing models
@@ -363,18 +400,18 @@ checks.
 The same script times the full final DEF with its extraction and the
 block's own derates under the same plain constraints, and
 ``scripts/model_gap.py`` sets the two side by side. The table below gives
-the result on R9 at SS and FF in ps, with the two effects named above.
+the result on R12 at SS and FF in ps, with the two effects named above.
 
 ==================================================  ========  ========
 Figure                                              SS        FF
 ==================================================  ========  ========
-Largest gap, model against DEF, 20 figures          7.1       1.9
-Largest gap on the optimistic side of the model     0.1       0.1
-Latest output, later with BUFx2 on the clock port   18.4      8.2
-Worst DMRS input setup, ideal against propagated    190.7     104.4
+Largest gap, model against DEF, 20 figures          6.7       3.5
+Largest gap on the optimistic side of the model     0.2       0.1
+Latest output, later with BUFx2 on the clock port   17.5      7.9
+Worst DMRS input setup, ideal against propagated    236.3     124.4
 ==================================================  ========  ========
 
-The largest gap is at the equalizer inputs, hold at SS and setup at FF, on
+The largest gap is the setup of the equalizer inputs at both corners, on
 which the model asks for more than the full layout needs.
 
 DMRS input and pass-through bus
@@ -396,7 +433,7 @@ configuration. Its first register stage stands in the column at the west end
 of the SRAM row and its second in the column at the east end, and it has no
 reset and no enable. The equalizer must account for these two cycles in its
 element timing. In the shift mode both stages are part of the scan chains,
-so pt_out carries scan data. The pass-through latency check of R9, a
+so pt_out carries scan data. The pass-through latency check of R12, a
 gate-level simulation of its final netlist, found pt_out equal to pt_in two
 cycles earlier in every cycle checked.
 
@@ -429,7 +466,7 @@ equalizer port*, and no run has measured the margin at the top level.
 The latency from an RB's last DMRS element to its strobe must stay within the
 specification's limit of 256 cycles without equalizer reads of the same SRAM,
 and the plan budgets 192 to 254 cycles. The top-level latency run
-(test=latency) of R9's sign-off measured at most 242 cycles. An equalizer
+(test=latency) of R12's sign-off measured at most 242 cycles. An equalizer
 read wins the SRAM over a record write. The write then waits at most 4 cycles
 a word, and the four words of a record lie in one SRAM, so reads of that SRAM
 in every cycle can add up to 16 cycles to the latency. The equalizer's element
@@ -460,7 +497,7 @@ Chains
 
 The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0],
 stitched by location and reordered by clock leaf after the clock tree is
-built. The reorder keeps each chain's flops. Their lengths, traced by R9's
+built. The reorder keeps each chain's flops. Their lengths, traced by R12's
 scan shift check in its final netlist from each scan_in to its scan_out,
 are given in the table below. The chains hold all 18,200 functional flops
 of the block, each once. The 132 spare flops are on no chain in the release.
@@ -468,14 +505,14 @@ of the block, each once. The 132 spare flops are on no chain in the release.
 =========  ========  ===========  ======
 Chains     Clock     Flops each   Source
 =========  ========  ===========  ======
-0 to 14    core_clk  1,204-1,207  R9
-15         cfg_clk   128          R9
+0 to 14    core_clk  1,204-1,207  R12
+15         cfg_clk   128          R12
 =========  ========  ===========  ======
 
 In the shift mode scan_en is 1 and both clocks run at 100 MHz. Every flop is
 an SDFH scan flop, whose QN output inverts the data along the chain, and the
 pattern generator must take the inversion from the netlist. scan_en must be
-0 in the functional mode, and scan_out must not be used there. R9's final
+0 in the functional mode, and scan_out must not be used there. R12's final
 netlist shifted all sixteen chains in the project's scan shift check.
 
 scan_en timing
@@ -484,9 +521,10 @@ scan_en timing
 Both signed-off modes hold scan_en constant, so the models carry no arc for
 it and sign-off does not time its changes. The needs of a scan_en change
 (settle time before a clock edge, hold time after it, latest arrival at the
-flops' SE pins) were last measured by hand on the final database of release
-1.0. No script of the project measures them, and the clock tree changed in
-release 1.1, so no figure is given for release 1.2.
+flops' SE pins) were last measured on the final database of release 1.0,
+in a timing session outside the project's scripts. No script of the
+project measures them, and the clock tree changed in
+releases 1.1 and 1.3, so no figure is given for release 1.3.
 
 Estimates
 =========
@@ -496,7 +534,7 @@ of a path through an SRAM is an estimate. In the timing models these are the
 minimum period of each clock, which internal paths set, and any check or arc
 whose path touches an SRAM. The port paths in the tables above start or end
 at flip-flops of the block, and the worst of each interface passes through
-no SRAM. The power and IR-drop figures of R9 rest on the same view and are
+no SRAM. The power and IR-drop figures of R12 rest on the same view and are
 estimates too. The sign-off constraints give the SRAM's delays twice the
 on-chip variation of the standard cells to cover part of this.
 
