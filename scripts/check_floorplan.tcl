@@ -25,6 +25,17 @@ set top_signal_layer   M7
 set grid_layers        {M1 M2 M5 M6 M7 M8 M9}
 set core_chains        15
 set chain_count        16
+set aspect_shape       long
+
+# A derivative is held to its own outline settings and aspect range.
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+  source $::env(OUTLINE_SETTINGS)
+  set frozen_core_width  $core_width
+  set frozen_core_height $core_height
+  set channel_min        [expr {$sram_channel - 1.0}]
+  set channel_max        [expr {$sram_channel + 1.0}]
+  lassign $::env(OUTLINE_ASPECT) aspect_min aspect_max aspect_shape
+}
 
 set passed 0
 set failed 0
@@ -125,7 +136,11 @@ result [expr {abs($core_w - $frozen_core_width) < 0.005 && abs($core_h - $frozen
   [format "core %.2f x %.2f um (frozen %.2f x %.2f), die %.2f x %.2f um = %.0f um2 (at most %d)" \
     $core_w $core_h $frozen_core_width $frozen_core_height $die_w $die_h $die_area $die_area_max]
 
-set aspect [expr {max($core_w, $core_h) / min($core_w, $core_h)}]
+if {$aspect_shape eq "width"} {
+  set aspect [expr {$core_w / $core_h}]
+} else {
+  set aspect [expr {max($core_w, $core_h) / min($core_w, $core_h)}]
+}
 result [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] aspect [format "%.3f" $aspect]
 
 # -----------------------------------------------------------------------------

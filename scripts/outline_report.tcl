@@ -4,8 +4,25 @@
 # -----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
-set aspect_min 1.0
-set aspect_max 1.3
+set root     [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings.tcl
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+  source $::env(OUTLINE_SETTINGS)
+}
+
+# The release's aspect is its long side over its short side, and a
+# derivative's may be held to width over height.
+set aspect_min   1.0
+set aspect_max   1.3
+set aspect_shape long
+if {[info exists ::env(OUTLINE_ASPECT)] && $::env(OUTLINE_ASPECT) ne ""} {
+  lassign $::env(OUTLINE_ASPECT) aspect_min aspect_max aspect_shape
+}
+if {$aspect_shape ni {long width}} {
+  puts "outline_report: FAIL aspect, no shape $aspect_shape"
+  exit 1
+}
+set die_area_max 47563
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -27,7 +44,13 @@ if {$width <= 0 || $height <= 0} {
   puts "outline_report: the DEF has no core area"
   exit 1
 }
-set aspect [expr {max($width, $height) / min($width, $height)}]
+if {$aspect_shape eq "long"} {
+  set aspect [expr {max($width, $height) / min($width, $height)}]
+} else {
+  set aspect [expr {$width / $height}]
+}
+set die      [$block getDieArea]
+set die_area [expr {([um [$die xMax]] - [um [$die xMin]]) * ([um [$die yMax]] - [um [$die yMin]])}]
 
 # -----------------------------------------------------------------------------
 # Cells and macros over the core
@@ -51,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 
-puts [format "outline_report: core %.2f x %.2f um, aspect %.3f" $width $height $aspect]
+puts [format "outline_report: core %.3f x %.3f um, aspect %.4f (%s), die %.1f um2" $width $height $aspect $aspect_shape $die_area]
 puts [format "outline_report: %d cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $cells $cell_area $macro_area [expr {100 * $utilization}]]
 
@@ -61,11 +84,20 @@ if {$cells == 0} {
   incr failed
 }
 if {$aspect < $aspect_min || $aspect > $aspect_max} {
-  puts [format "outline_report: FAIL aspect, %.3f outside %.1f to %.1f" $aspect $aspect_min $aspect_max]
+  puts [format "outline_report: FAIL aspect, %.4f outside %.2f to %.2f" $aspect $aspect_min $aspect_max]
+  incr failed
+}
+if {abs($width - $core_width) > 0.005 || abs($height - $core_height) > 0.005} {
+  puts [format "outline_report: FAIL outline, core %.3f x %.3f um against the settings' %.3f x %.3f um" \
+    $width $height $core_width $core_height]
+  incr failed
+}
+if {$die_area > $die_area_max} {
+  puts [format "outline_report: FAIL die, %.1f um2 over %d um2" $die_area $die_area_max]
   incr failed
 }
 if {$failed > 0} {
   exit 1
 }
-puts "outline_report: aspect within the limits"
+puts "outline_report: outline, aspect and die within the limits"
 exit 0

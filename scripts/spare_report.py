@@ -65,16 +65,28 @@ def read_settings(path):
     except OSError as error:
         raise ReportError(f"cannot read {path}: {error.strerror}")
 
+    # A derivative's outline settings come after the release's and win.
+    outline = os.environ.get("OUTLINE_SETTINGS", "")
+    override = ""
+    if outline:
+        try:
+            with open(outline) as handle:
+                override = handle.read()
+        except OSError as error:
+            raise ReportError(f"cannot read {outline}: {error.strerror}")
+
     settings = {}
     for key in ("spare_prefix", "spare_tie", "spare_band_columns", "spare_band_rows", "spare_channel_rows"):
-        match = re.search(rf"^set\s+{key}\s+(\S+)\s*$", text, re.M)
+        match = re.search(rf"^set\s+{key}\s+(\S+)\s*$", override, re.M) \
+            or re.search(rf"^set\s+{key}\s+(\S+)\s*$", text, re.M)
         if not match:
             raise ReportError(f"{path} sets no {key}")
         settings[key] = match.group(1)
     for key in ("spare_band_columns", "spare_band_rows", "spare_channel_rows"):
         settings[key] = int(settings[key])
 
-    match = re.search(r"^set\s+spare_cluster\s+\{([^}]*)\}", text, re.M)
+    match = re.search(r"^set\s+spare_cluster\s+\{([^}]*)\}", override, re.M) \
+        or re.search(r"^set\s+spare_cluster\s+\{([^}]*)\}", text, re.M)
     if not match:
         raise ReportError(f"{path} sets no spare_cluster")
     settings["spare_cluster"] = parse_cluster(match.group(1))
