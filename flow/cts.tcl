@@ -313,6 +313,77 @@ dict for {class values} $found {
 }
 
 # -----------------------------------------------------------------------------
+# Late port registers
+# -----------------------------------------------------------------------------
+# A port register more than clock_port_window late at SS or FF sits on a late
+# leaf of a class that is itself on time, such as the far corner of an end
+# column. Those leaves take the late class options in turn, and the one that
+# leaves the fewest port registers outside the window stays.
+proc late_port_leaves {side skipped} {
+  global clock_port_window
+  lassign [clock_class_arrivals $side] mean count found
+  set leaves {}
+  foreach name [port_register_names] {
+    set pins [get_pins -quiet $name/CLK]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set arrival [pin_arrival $pins $side]
+    if {$arrival eq "" || $arrival > 1e20 || $arrival - $mean <= $clock_port_window} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_inst [get_cells $name]] findITerm CLK] getNet]
+    set leaf   [[$driver getFirstOutput] getInst]
+    if {[string match BUF* [[$leaf getMaster] getName]] && [$leaf getName] ni $skipped && $leaf ni $leaves} {
+      lappend leaves $leaf
+    }
+  }
+  return $leaves
+}
+
+proc ports_outside {} {
+  global clock_port_window
+  estimate_parasitics -placement
+  set slow [report_port_registers late_leaves_slow max $clock_port_window]
+  set fast [report_port_registers late_leaves_fast min $clock_port_window]
+  return [expr {$slow + $fast}]
+}
+
+estimate_parasitics -placement
+set leaves [lsort -unique [concat [late_port_leaves max $skipped] [late_port_leaves min $skipped]]]
+if {[llength $leaves] > 0} {
+  set masters [lmap buffer $leaves {[$buffer getMaster] getName}]
+  set names   [lmap buffer $leaves {$buffer getName}]
+  set entries {}
+  foreach buffer $leaves {
+    set input  [[$buffer findITerm A] getNet]
+    set parent [[$input getFirstOutput] getInst]
+    if {[$parent getName] ni $names && [$parent getName] ni $skipped && [$parent findITerm A] ne "NULL"} {
+      lappend entries [list $buffer $input [[$parent findITerm A] getNet]]
+    }
+  }
+  set before      [ports_outside]
+  set best_option kept
+  set best_count  $before
+  foreach option $late_class_options {
+    lassign $option skip master
+    set_class_option $leaves $masters $entries $skip $master
+    set count [ports_outside]
+    if {$count < $best_count} {
+      set best_option $option
+      set best_count  $count
+    }
+  }
+  if {$best_option eq "kept"} {
+    set_class_option $leaves $masters $entries 0 kept
+  } else {
+    set_class_option $leaves $masters $entries {*}$best_option
+  }
+  puts [format "clock_tree: %d late port register leaves from %d to %d port registers outside %.0f ps, %s" \
+    [llength $leaves] $before $best_count $clock_port_window $best_option]
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains in leaf order
 # -----------------------------------------------------------------------------
 if {$scan_leaf_order} {
@@ -324,62 +395,126 @@ if {$scan_leaf_order} {
 # -----------------------------------------------------------------------------
 # Paths between the clocks see both trees, so the shorter cfg_clk tree gets
 # delay buffers at its root until its mean arrival at the registers meets
-# core_clk's.
-set library      [ord::get_db]
-set delay_master [$library findMaster $latency_buffer]
-set cfg_port [$block findBTerm cfg_clk]
-lassign [$cfg_port getFirstPinLocation] found port_x port_y
-estimate_parasitics -placement
-set gap [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
-set stage 0
-while {$gap > $latency_tolerance && $stage < $latency_stages_max} {
-  set root   [$cfg_port getNet]
-  set buffer [odb::dbInst_create $block $delay_master cfg_clk_delay_$stage]
-  set net    [odb::dbNet_create $block cfg_clk_delay_${stage}_net]
-  $net setSigType CLOCK
-  foreach iterm [$root getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $port_x [expr {$port_y - [ord::microns_to_dbu [expr {2.0 + 0.54 * $stage}]]}]
-  $buffer setPlacementStatus PLACED
+# core_clk's at SS.
+proc build_cfg_chain {master_name} {
+  global block cfg_port port_x port_y latency_tolerance latency_stages_max gate_delay_buffers
+  set library      [ord::get_db]
+  set delay_master [$library findMaster $master_name]
   estimate_parasitics -placement
-  set previous $gap
   set gap [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
-
-  # A last buffer that overshoots takes the faster cell that leaves the
-  # least gap, and comes out again if none is nearer than before.
-  if {$gap < -$latency_tolerance} {
-    set best_master [$delay_master getName]
-    set best_gap    $gap
-    foreach master $gate_delay_buffers {
-      $buffer swapMaster [$library findMaster $master]
-      estimate_parasitics -placement
-      set trial [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
-      if {abs($trial) < abs($best_gap)} {
-        set best_master $master
-        set best_gap    $trial
-      }
+  set stage 0
+  while {$gap > $latency_tolerance && $stage < $latency_stages_max} {
+    set root   [$cfg_port getNet]
+    set buffer [odb::dbInst_create $block $delay_master cfg_clk_delay_$stage]
+    set net    [odb::dbNet_create $block cfg_clk_delay_${stage}_net]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      $iterm disconnect
+      $iterm connect $net
     }
-    $buffer swapMaster [$library findMaster $best_master]
-    set gap $best_gap
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x [expr {$port_y - [ord::microns_to_dbu [expr {2.0 + 0.54 * $stage}]]}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set previous $gap
+    set gap [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
+
+    # A last buffer that overshoots takes the faster cell that leaves the
+    # least gap, and comes out again if none is nearer than before.
+    if {$gap < -$latency_tolerance} {
+      set best_master [$delay_master getName]
+      set best_gap    $gap
+      foreach master $gate_delay_buffers {
+        $buffer swapMaster [$library findMaster $master]
+        estimate_parasitics -placement
+        set trial [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
+        if {abs($trial) < abs($best_gap)} {
+          set best_master $master
+          set best_gap    $trial
+        }
+      }
+      $buffer swapMaster [$library findMaster $best_master]
+      set gap $best_gap
+    }
+    if {-$gap > $previous} {
+      odb::dbInst_destroy $buffer
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $root
+      }
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      set gap [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
+      break
+    }
+    incr stage
   }
-  if {-$gap > $previous} {
+  puts [format "clock_tree: cfg_clk delayed by %d %s, %.1f ps from core_clk's mean arrival" $stage $master_name $gap]
+  return $stage
+}
+
+proc remove_cfg_chain {stages} {
+  global block cfg_port
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set buffer [$block findInst cfg_clk_delay_$stage]
+    set net    [$block findNet cfg_clk_delay_${stage}_net]
+    set root   [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $root
     }
     odb::dbNet_destroy $net
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival core_clk] - [mean_arrival cfg_clk]}]
+  }
+  estimate_parasitics -placement
+}
+
+# Worst gap over the corners beyond SS, mid arrivals as sign-off reads them
+proc cfg_corner_gap {corners} {
+  set worst 0.0
+  foreach corner $corners {
+    if {$corner eq "slow"} {
+      continue
+    }
+    set core [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] $corner]]
+    set cfg  [::clock_arrival::mean [dict get [::clock_arrival::sinks cfg_clk] $corner]]
+    set gap  [expr {$core - $cfg}]
+    puts [format "clock_tree: cfg_clk chain at %s %.1f ps from core_clk's mean arrival" $corner $gap]
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+    }
+  }
+  return $worst
+}
+
+# Cell delay scales with the corner more than core_clk's wire-heavy tree
+# does, so a chain matched at SS can miss the other corners of
+# latency_match_corners. Each flavour of the chain cell is then tried, from
+# the slowest, and the first that meets them all stays, or else the nearest.
+set cfg_port [$block findBTerm cfg_clk]
+lassign [$cfg_port getFirstPinLocation] found port_x port_y
+regsub {_ASAP7_75t_[A-Z]+$} $latency_buffer {} chain_footprint
+set chain_flavours [lrange {R L SL} [lsearch {R L SL} [lindex [split $latency_buffer _] end]] end]
+set best_master ""
+set best_gap    0.0
+foreach flavour $chain_flavours {
+  set master ${chain_footprint}_ASAP7_75t_$flavour
+  set stages [build_cfg_chain $master]
+  set gap    [cfg_corner_gap $latency_match_corners]
+  if {abs($gap) <= $latency_tolerance} {
+    set best_master ""
     break
   }
-  incr stage
+  if {$best_master eq "" || abs($gap) < abs($best_gap)} {
+    set best_master $master
+    set best_gap    $gap
+  }
+  remove_cfg_chain $stages
 }
-puts [format "clock_tree: cfg_clk delayed by %d buffers, %.1f ps from core_clk's mean arrival" $stage $gap]
+if {$best_master ne ""} {
+  build_cfg_chain $best_master
+}
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -401,7 +536,8 @@ incr faults [report_port_registers cts_slow max $clock_port_window]
 incr faults [report_port_registers cts_fast min $clock_port_window]
 incr faults [report_sram_branch cts clkbuf_sram_driver $feed_before $sram_feed_ratio]
 if {$faults > 0} {
-  error "cts: the tree misses $faults of its targets"
+  save_stage cts_missed
+  error "cts: the tree misses $faults of its targets, see cts_missed.odb"
 }
 
 # -----------------------------------------------------------------------------

@@ -18,30 +18,176 @@ report_stage eco_before_repair
 # cfg_clk latency on extracted wires
 # -----------------------------------------------------------------------------
 # The tree stage matches cfg_clk's delay chain to core_clk on estimated
-# wires, which put core_clk's long wires 40 ps too late at SS. Chain buffers
-# from the port inwards take the faster flavour of the same footprint, which
-# needs no new wire, until cfg_clk's mean lies within half of
-# latency_tolerance of core_clk's at SS, both read halfway between early and
-# late arrival as the clock report and sign-off read them.
-proc slow_mean {clock} {
-  ::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] slow]
+# wires, which put core_clk's long wires 40 ps too late at SS. While cfg_clk's
+# mean lies more than half of latency_tolerance from core_clk's at a corner
+# of latency_match_corners, chain buffers from the port inwards take the next
+# faster or slower flavour of the same footprint, which needs no new wire,
+# where that brings the worst corner nearer. Both means are read halfway
+# between early and late arrival, as the clock report and sign-off read them.
+proc corner_gaps {} {
+  global latency_match_corners
+  set gaps {}
+  foreach corner $latency_match_corners {
+    set core [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] $corner]]
+    set cfg  [::clock_arrival::mean [dict get [::clock_arrival::sinks cfg_clk] $corner]]
+    lappend gaps [expr {$core - $cfg}]
+  }
+  return $gaps
 }
 
-set core_mean [slow_mean core_clk]
-set gap       [expr {$core_mean - [slow_mean cfg_clk]}]
-set swapped   0
+proc worst_gap {gaps} {
+  set worst 0.0
+  foreach gap $gaps {
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+    }
+  }
+  return $worst
+}
+
+proc chain_flavour {master_name step} {
+  set flavours {R L SL}
+  regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name all footprint flavour
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  return $footprint[lindex $flavours $index]
+}
+
+set gaps    [corner_gaps]
+set swapped 0
 foreach inst [lsort -dictionary -decreasing [lmap inst [[ord::get_db_block] getInsts] {
   expr {[string match cfg_clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}
 }]] {
-  if {$gap >= -$latency_tolerance / 2.0} {
+  if {abs([worst_gap $gaps]) <= $latency_tolerance / 2.0} {
     break
   }
-  set buffer [[ord::get_db_block] findInst $inst]
-  $buffer swapMaster [[ord::get_db] findMaster $latency_buffer_fast]
-  set gap [expr {$core_mean - [slow_mean cfg_clk]}]
-  incr swapped
+  set buffer   [[ord::get_db_block] findInst $inst]
+  set original [[$buffer getMaster] getName]
+  set best     $original
+  set best_gaps $gaps
+  foreach step {1 -1} {
+    set trial [chain_flavour $original $step]
+    if {$trial eq ""} {
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $trial]
+    set trial_gaps [corner_gaps]
+    if {abs([worst_gap $trial_gaps]) < abs([worst_gap $best_gaps])} {
+      set best      $trial
+      set best_gaps $trial_gaps
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne $original} {
+    incr swapped
+    puts "eco: cfg_clk chain buffer $inst from $original to $best"
+  }
+  set gaps $best_gaps
 }
-puts [format "eco: cfg_clk %d chain buffers to %s, %.1f ps from core_clk's mean arrival at SS" $swapped $latency_buffer_fast $gap]
+foreach corner $latency_match_corners gap $gaps {
+  puts [format "eco: cfg_clk %d chain buffers swapped, %.1f ps from core_clk's mean arrival at %s" $swapped $gap $corner]
+}
+
+# -----------------------------------------------------------------------------
+# Register classes on extracted wires
+# -----------------------------------------------------------------------------
+# The tree stage holds every class within class_limit of the mean at SS on
+# estimated wires, and the extraction can move a small class a few ps
+# further. A class beyond the limit at SS then takes the next slower flavour
+# on its own tree buffers, or the next faster if late, and on its clock
+# gates too where the buffers alone fall short, which needs no new wire.
+proc slow_class_offsets {} {
+  global clock_gate_cache
+  array unset clock_gate_cache
+  set found [dict create]
+  set total 0.0
+  set count 0
+  dict for {pin latency} [dict get [::clock_arrival::sinks core_clk] slow] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict lappend found [clock_class [$inst getName] $pin] $latency
+    set total [expr {$total + $latency}]
+    incr count
+  }
+  set mean    [expr {$total / $count}]
+  set offsets [dict create]
+  dict for {class values} $found {
+    dict set offsets $class [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  }
+  return $offsets
+}
+
+proc class_gates {class} {
+  set gates {}
+  if {![regsub {^gated } $class {} group]} {
+    return $gates
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]} name
+    if {[string match ICG* [[$inst getMaster] getName]] && $name eq "$group.u_icg"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+set moved 0
+dict for {class offset} [slow_class_offsets] {
+  if {abs($offset) <= $class_limit} {
+    continue
+  }
+  set step     [expr {$offset < 0 ? -1 : 1}]
+  set buffers  [class_tree_buffers $class clkbuf_sram_driver]
+  set gates    [class_gates $class]
+  set cells    [concat $buffers $gates]
+  set masters  [lmap cell $cells {[$cell getMaster] getName}]
+
+  # Leaf buffers drive register clock pins and move the class least.
+  set leaves {}
+  foreach buffer $buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend leaves $buffer
+        break
+      }
+    }
+  }
+  set best     $offset
+  set best_set {}
+  foreach trial [list $gates $leaves $buffers $cells] {
+    foreach cell $cells master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    foreach cell $trial {
+      set flavour [chain_flavour [[$cell getMaster] getName] $step]
+      if {$flavour ne ""} {
+        $cell swapMaster [[ord::get_db] findMaster $flavour]
+      }
+    }
+    set trial_offset [dict get [slow_class_offsets] $class]
+    if {abs($trial_offset) < abs($best)} {
+      set best     $trial_offset
+      set best_set $trial
+    }
+  }
+  foreach cell $cells master $masters {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+  }
+  foreach cell $best_set {
+    set flavour [chain_flavour [[$cell getMaster] getName] $step]
+    if {$flavour ne ""} {
+      $cell swapMaster [[ord::get_db] findMaster $flavour]
+    }
+  }
+  incr moved
+  puts [format "eco: %s from %+.1f to %+.1f ps at SS, %d of %d cells to the %s flavour" \
+    $class $offset $best [llength $best_set] [llength $cells] [expr {$step < 0 ? "slower" : "faster"}]]
+}
+puts "eco: $moved register classes beyond $class_limit ps at SS on extracted wires"
 
 # -----------------------------------------------------------------------------
 # Repair where routed timing misses

@@ -147,8 +147,10 @@ set late_class_options    {
   {1 BUFx12f_ASAP7_75t_L}
 }
 set latency_buffer        BUFx4_ASAP7_75t_R
-set latency_buffer_fast   BUFx4_ASAP7_75t_L
 set latency_tolerance     10
+
+# Corners at which the cfg_clk chain is matched to core_clk, SS first
+set latency_match_corners {slow}
 set latency_stages_max    24
 
 # Margins from the plan's sign-off targets and the flow to sign-off gap
