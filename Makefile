@@ -8,8 +8,26 @@ SHELL       := /bin/bash
 .SECONDEXPANSION:
 
 DESIGN     := lielupe_ce
-CONFIG     := signoff/$(DESIGN).toml
 BUILD_ROOT := build/$(DESIGN)
+
+# The release's outline, or the wide derivative's from the same netlist
+OUTLINE ?= release
+ifeq ($(OUTLINE),release)
+LEVEL            := $(DESIGN)
+CONFIG           := signoff/$(DESIGN).toml
+OUTLINE_SETTINGS :=
+OUTLINE_ASPECT   := 1.0 1.3 long
+OUTLINE_BAD      := tests/cases/floorplan_bad.def
+else ifeq ($(OUTLINE),wide)
+LEVEL            := $(DESIGN)-wide
+CONFIG           := signoff/$(DESIGN)_wide.toml
+OUTLINE_SETTINGS := flow/settings_wide.tcl
+OUTLINE_ASPECT   := 1.28 1.30 width
+OUTLINE_BAD      := tests/cases/outline_tall.def
+else
+$(error OUTLINE is $(OUTLINE), not release or wide)
+endif
+LAYOUT_ROOT := build/$(LEVEL)
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # A stage is redone when the content of its inputs changes, never for a date.
@@ -54,17 +72,17 @@ sram-bench:
 .PHONY: signoff-early
 signoff-early: $$(PLACED_DONE)
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, flow/flow.mk must set PLACED_DEF"; exit 1; }
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(DESIGN).early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(LEVEL).early
 
 .PHONY: signoff-synth-early
 signoff-synth-early: $(SYNTH_DONE)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/$(DESIGN).synth_early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/$(LEVEL).synth_early
 
 # -----------------------------------------------------------------------------
 # Project checks beyond the sign-off command
 # -----------------------------------------------------------------------------
 # Each check first runs its failing case, which must fail, then the design.
-CHECKS_DIR    ?= $(BUILD_ROOT)/checks
+CHECKS_DIR    ?= $(LAYOUT_ROOT)/checks
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 FINAL_DEF     ?= $(FINAL_DIR)/$(DESIGN).def
 VT_FROM       ?= $(FINAL_DEF)
@@ -140,18 +158,20 @@ vt-report: vt-report-fault $$(FINAL_DONE)
 	  $(PNR) scripts/vt_report.tcl > $(CHECKS_DIR)/vt_report.log 2>&1 || { grep '^vt_report' $(CHECKS_DIR)/vt_report.log; exit 1; }
 	@grep '^vt_report' $(CHECKS_DIR)/vt_report.log
 
-# Outline and utilization of the final DEF
+# Outline, aspect and utilization of the final DEF, against the outline's settings
+OUTLINE_ENV = OUTLINE_SETTINGS=$(OUTLINE_SETTINGS) OUTLINE_ASPECT="$(OUTLINE_ASPECT)"
+
 .PHONY: outline-final-fault
 outline-final-fault:
 	mkdir -p $(CHECKS_DIR)
-	@if OUTLINE_DEF=tests/cases/floorplan_bad.def openroad -exit -no_init scripts/outline_report.tcl > $(CHECKS_DIR)/outline_fault.log 2>&1; then \
-	  echo "outline-final: the bad case tests/cases/floorplan_bad.def passed"; exit 1; fi
+	@if $(OUTLINE_ENV) OUTLINE_DEF=$(OUTLINE_BAD) openroad -exit -no_init scripts/outline_report.tcl > $(CHECKS_DIR)/outline_fault.log 2>&1; then \
+	  echo "outline-final: the bad case $(OUTLINE_BAD) passed"; exit 1; fi
 	@grep -q '^outline_report: FAIL aspect' $(CHECKS_DIR)/outline_fault.log || { echo "outline-final: the bad case did not fail the aspect"; exit 1; }
 	@echo "outline-final: the bad case failed the aspect as it must"
 
 .PHONY: outline-final
 outline-final: outline-final-fault $$(FINAL_DONE)
-	OUTLINE_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/outline_report.tcl > $(CHECKS_DIR)/outline.log 2>&1 \
+	$(OUTLINE_ENV) OUTLINE_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/outline_report.tcl > $(CHECKS_DIR)/outline.log 2>&1 \
 	  || { grep '^outline_report' $(CHECKS_DIR)/outline.log; exit 1; }
 	@grep '^outline_report' $(CHECKS_DIR)/outline.log
 
@@ -159,11 +179,11 @@ outline-final: outline-final-fault $$(FINAL_DONE)
 .PHONY: spare-report-fault
 spare-report-fault: $$(FINAL_DONE)
 	mkdir -p $(CHECKS_DIR)
-	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF) --plant $(CHECKS_DIR)/spare_fault > $(CHECKS_DIR)/spare_fault.log 2>&1; then \
+	@if $(OUTLINE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF) --plant $(CHECKS_DIR)/spare_fault > $(CHECKS_DIR)/spare_fault.log 2>&1; then \
 	  echo "spare-report: the DEF with planted faults passed"; exit 1; fi
 	@for item in cells clusters tie open vt coverage; do \
 	  grep -q "^spare_report: FAIL $$item " $(CHECKS_DIR)/spare_fault.log || { echo "spare-report: the planted faults did not fail $$item"; exit 1; }; done
-	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py tests/cases/spares_small.def > $(CHECKS_DIR)/spare_small.log 2>&1; then \
+	@if $(OUTLINE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py tests/cases/spares_small.def > $(CHECKS_DIR)/spare_small.log 2>&1; then \
 	  echo "spare-report: the bad case tests/cases/spares_small.def passed"; exit 1; fi
 	@grep -q '^spare_report: FAIL area ' $(CHECKS_DIR)/spare_small.log || { echo "spare-report: the bad case did not fail the area"; exit 1; }
 	@rm -f $(CHECKS_DIR)/spare_fault/spares_planted.def
@@ -171,7 +191,33 @@ spare-report-fault: $$(FINAL_DONE)
 
 .PHONY: spare-report
 spare-report: spare-report-fault
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF)
+	$(OUTLINE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py $(FINAL_DEF)
+
+# Release 1.3's final DEF and GDS, unchanged by the derivative's flow
+RELEASE_CHECKSUMS := signoff/release_1_3.checksums
+FINAL_GDS         ?= $(FINAL_DIR)/$(DESIGN).gds
+release_checksum   = $$(awk '$$1 == "$(1)" {print $$2}' $(RELEASE_CHECKSUMS))
+
+.PHONY: release-checksum-fault
+release-checksum-fault: $$(FINAL_DONE)
+	mkdir -p $(CHECKS_DIR)
+	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(FINAL_DEF) > $(CHECKS_DIR)/release_moved.def
+	@if test "$$(sha256sum < $(CHECKS_DIR)/release_moved.def | cut -d ' ' -f 1)" = "$(call release_checksum,def)"; then \
+	  echo "release-checksum: the DEF with its die moved by 1 nm kept the checksum"; exit 1; fi
+	@head -c 1000000 $(FINAL_GDS) > $(CHECKS_DIR)/release_cut.gds
+	@if python3 scripts/gds_digest.py $(CHECKS_DIR)/release_cut.gds --expect $(call release_checksum,gds) > $(CHECKS_DIR)/release_cut.log 2>&1; then \
+	  echo "release-checksum: the GDS cut after 1 MB passed"; exit 1; fi
+	@grep -q '^gds_digest: FAIL .* stream ends inside' $(CHECKS_DIR)/release_cut.log || { echo "release-checksum: the cut GDS failed without its reason"; exit 1; }
+	@rm -f $(CHECKS_DIR)/release_moved.def $(CHECKS_DIR)/release_cut.gds
+	@echo "release-checksum: the moved DEF and the cut GDS failed as they must"
+
+.PHONY: release-checksum
+release-checksum: release-checksum-fault
+	@test -n "$(call release_checksum,def)" -a -n "$(call release_checksum,gds)" || { echo "release-checksum: $(RELEASE_CHECKSUMS) holds no def or gds line"; exit 1; }
+	@test "$$(sha256sum < $(FINAL_DEF) | cut -d ' ' -f 1)" = "$(call release_checksum,def)" \
+	  || { echo "release-checksum: FAIL $(FINAL_DEF) is not the DEF of release 1.3"; exit 1; }
+	python3 scripts/gds_digest.py $(FINAL_GDS) --expect $(call release_checksum,gds)
+	@echo "release-checksum: $(FINAL_DEF) and its GDS are those of release 1.3"
 
 # ECO variant, from the netlist that the ECO stage writes
 ECO_NETLIST    ?= $(ECO_DIR)/$(DESIGN).v
@@ -232,8 +278,13 @@ pt-latency-eco: pt-latency-eco-fault
 
 ECO_PROJECT_CHECKS := scan-shift-eco reset-x-eco pt-latency-eco
 
-PROJECT_CHECKS  := scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report spare-report eco-patch-fault \
-                   $(ECO_PROJECT_CHECKS)
+# The derivative shares the synthesized netlist, and has no ECO variant.
+ifeq ($(OUTLINE),release)
+PROJECT_CHECKS  := release-checksum scan-shift reset-x-synth reset-x-final pt-latency vt-report outline-final clock-report \
+                   spare-report eco-patch-fault $(ECO_PROJECT_CHECKS)
+else
+PROJECT_CHECKS  := floorplan-check scan-shift reset-x-final pt-latency vt-report outline-final clock-report spare-report
+endif
 SIGNOFF_SCRIPTS := project-checks
 
 .PHONY: project-checks
@@ -272,23 +323,32 @@ check:
 # Full sign-off, outside continuous integration
 # -----------------------------------------------------------------------------
 # The project's own sign-off scripts add their targets to SIGNOFF_SCRIPTS.
-# The ECO variant of eco/rehearsal.eco is signed off after the release.
-# The two runs go one after the other, because side by side they outgrew
+# The release is built and signed off first, then its ECO variant of
+# eco/rehearsal.eco, then the wide derivative from the same netlist. The
+# sign-off runs go one after the other, because two side by side outgrew
 # the machine's 47 GB and the kernel stopped the second.
+WIDE_CONFIG := signoff/$(DESIGN)_wide.toml
+
 .PHONY: signoff
 signoff: tools-check
-	$(MAKE) synth
-	$(MAKE) flow-present
-	$(MAKE) $(FINAL_DONE)
-	$(MAKE) views
-	$(MAKE) equiv-synth
-	$(MAKE) metal-eco
+	$(MAKE) OUTLINE=release synth
+	$(MAKE) OUTLINE=release flow-present
+	$(MAKE) OUTLINE=release final
+	$(MAKE) OUTLINE=release release-checksum
+	$(MAKE) OUTLINE=release views
+	$(MAKE) OUTLINE=release equiv-synth
+	$(MAKE) OUTLINE=release metal-eco
+	$(MAKE) OUTLINE=wide final
+	$(MAKE) OUTLINE=wide views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$script || status=1; \
+	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	for outline in release wide; do \
+	  for script in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline $$script || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -6,13 +6,13 @@
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-LAYOUT_DIR     := $(BUILD_ROOT)/layout
-FINAL_DIR      := $(BUILD_ROOT)/final
+LAYOUT_DIR     := $(LAYOUT_ROOT)/layout
+FINAL_DIR      := $(LAYOUT_ROOT)/final
 LAYOUT_THREADS ?= 8
 PLACE_DENSITY  ?= 0.60
 PYTHON_EXE     ?= python3
 
-LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl flow/clock_classes.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc signoff/release_1_0.def
+LAYOUT_COMMON  := flow/flow.mk flow/setup.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/clock_classes.tcl flow/scan_order.tcl constraints/func.sdc constraints/shift.sdc signoff/release_1_0.def
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -23,7 +23,8 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
              SDC_FILE=$(abspath constraints/func.sdc) \
              SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
              PLACE_DENSITY=$(PLACE_DENSITY) \
-             PYTHON_EXE=$(PYTHON_EXE)
+             PYTHON_EXE=$(PYTHON_EXE) \
+             OUTLINE_SETTINGS=$(if $(OUTLINE_SETTINGS),$(abspath $(OUTLINE_SETTINGS)))
 
 # -----------------------------------------------------------------------------
 # One stage: its script reads the previous stage's database and saves its own
@@ -77,17 +78,20 @@ FLOORPLAN_CHECK      := scripts/check_floorplan.tcl
 FLOORPLAN_BAD        := tests/cases/floorplan_bad.def
 FLOORPLAN_UNSTITCHED := tests/cases/scan_unstitched.def
 
+# The bad case's 20 um channel lies within the derivative's own channel range.
+FLOORPLAN_BAD_RULES  := outline aspect orientation flush $(if $(OUTLINE_SETTINGS),,channel) pin_side pass_heights chains
+
 .PHONY: floorplan-check
 floorplan-check: $(PLACED_DONE)
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF) \
+	$(OUTLINE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF) \
 	  openroad -exit -no_init $(FLOORPLAN_CHECK)
-	@if PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_BAD) PLACED_DEF=$(FLOORPLAN_BAD) \
+	@if $(OUTLINE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_BAD) PLACED_DEF=$(FLOORPLAN_BAD) \
 	  openroad -exit -no_init $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/floorplan_bad.log 2>&1; then \
 	  echo "floorplan-check: the bad case $(FLOORPLAN_BAD) passed"; exit 1; fi
-	@for rule in outline aspect orientation flush channel pin_side pass_heights chains; do \
+	@for rule in $(FLOORPLAN_BAD_RULES); do \
 	  grep -q "^FAIL $$rule" $(LAYOUT_DIR)/logs/floorplan_bad.log \
 	    || { echo "floorplan-check: the bad case did not fail $$rule"; exit 1; }; done
-	@if PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_UNSTITCHED) PLACED_DEF=$(FLOORPLAN_UNSTITCHED) \
+	@if $(OUTLINE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_UNSTITCHED) PLACED_DEF=$(FLOORPLAN_UNSTITCHED) \
 	  openroad -exit -no_init $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/logs/floorplan_unstitched.log 2>&1; then \
 	  echo "floorplan-check: the bad case $(FLOORPLAN_UNSTITCHED) passed"; exit 1; fi
 	@grep -q '^FAIL chains .* 1 spare flops apart, 1 unstitched u_stray' $(LAYOUT_DIR)/logs/floorplan_unstitched.log \

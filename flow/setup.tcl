@@ -10,6 +10,11 @@ set results    $::env(RESULTS_DIR)
 set reports    $::env(REPORTS_DIR)
 
 source [file dirname [info script]]/settings.tcl
+
+# A derivative's outline settings replace the release's where they differ.
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+  source $::env(OUTLINE_SETTINGS)
+}
 set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-VIEWS_DIR      ?= $(BUILD_ROOT)/views
+VIEWS_DIR      ?= $(LAYOUT_ROOT)/views
 VIEWS_THREADS  ?= 4
 VIEWS_DATABASE := $(LAYOUT_DIR)/final.odb
 VIEWS_SPEF     := $(LAYOUT_DIR)/vt_recovery.spef
@@ -24,7 +24,8 @@ VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
             SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
             VIEW_DATABASE=$(abspath $(VIEWS_DATABASE)) \
             VIEW_SPEF=$(abspath $(VIEWS_SPEF)) \
-            VIEWS_DIR=$(abspath $(VIEWS_DIR))
+            VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+            OUTLINE_SETTINGS=$(if $(OUTLINE_SETTINGS),$(abspath $(OUTLINE_SETTINGS)))
 
 # -----------------------------------------------------------------------------
 # Views stage
@@ -83,8 +84,8 @@ views: $(VIEWS_DONE) spare-map
 # Every figure of the notes' measured tables comes from the views, the final
 # layout or the sign-off run's report, one corner a session where timing is
 # involved. INTEGRATION_SIGNOFF names the output folder of that run.
-INTEGRATION_DIR     ?= $(BUILD_ROOT)/integration
-INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
+INTEGRATION_DIR     ?= $(LAYOUT_ROOT)/integration
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/$(LEVEL)
 INTEGRATION_TABLES  := $(INTEGRATION_DIR)/tables.txt
 INTEGRATION_CORNERS := slow typical fast
 
@@ -93,7 +94,8 @@ INTEGRATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
                   REPORTS_DIR=$(abspath $(INTEGRATION_DIR)) \
                   THREADS=$(VIEWS_THREADS) \
                   SDC_FILE=$(abspath constraints/func.sdc) \
-                  VIEWS_DIR=$(abspath $(VIEWS_DIR))
+                  VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+                  OUTLINE_SETTINGS=$(if $(OUTLINE_SETTINGS),$(abspath $(OUTLINE_SETTINGS)))
 
 # One session: its command, the name of its log and the prefix of its lines
 integration_session = $(1) > $(INTEGRATION_DIR)/$(2).log 2>&1 \
