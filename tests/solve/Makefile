@@ -23,9 +23,9 @@ RTL := $(ROOT)/rtl/lielupe_pkg.sv \
 BENCH := $(ROOT)/tests/solve/solve_engine_tb.sv
 CSRC  := $(ROOT)/tests/solve/solve_dpi.c $(ROOT)/model/solve.c
 
-.PHONY: all program faults selects spacing lint sim sim-3 sim-fail sim-damaged
+.PHONY: all program faults selects spacing writes lint sim sim-3 sim-fail sim-damaged
 
-all: program faults selects spacing lint sim sim-3 sim-fail sim-damaged
+all: program faults selects spacing writes lint sim sim-3 sim-fail sim-damaged
 
 # -----------------------------------------------------------------------------
 # Program
@@ -82,6 +82,28 @@ spacing:
 	  ! sby -f -d $(BUILD)/spacing_$$task solve_seq_spacing.sby $$task > $(BUILD)/spacing_$$task.log \
 	    || exit 1; \
 	  grep -q "failed assertion solve_seq_spacing" $(BUILD)/spacing_$$task.log || exit 1; \
+	done
+
+# A lane write lands in issue cycle + 4 with its issue's context, and a domain
+# reset drops the RBs in flight and the lane writes after it. Both are proved
+# on the engine, and each damaged claim must fail on its own assertion. Each
+# task runs one abc process with a 240 s limit, and a time-out fails.
+WRITES_TASKS  := reset_lanes2 reset_lanes3 timing_lanes2 timing_lanes3
+WRITES_FAULTS := fault_reset:reset_kept fault_row:issue_cycle fault_timing:write_issue
+
+writes:
+	mkdir -p $(BUILD)
+	cd $(ROOT)/tests/solve && for task in $(WRITES_TASKS); do \
+	  sby -f -j 1 -d $(BUILD)/writes_$$task solve_lane_writes.sby $$task > $(BUILD)/writes_$$task.log \
+	    || exit 1; \
+	  grep -q "DONE (PASS, rc=0)" $(BUILD)/writes_$$task.log || exit 1; \
+	done
+	cd $(ROOT)/tests/solve && for pair in $(WRITES_FAULTS); do \
+	  task=$${pair%%:*}; claim=$${pair##*:}; \
+	  ! sby -f -j 1 -d $(BUILD)/writes_$$task solve_lane_writes.sby $$task > $(BUILD)/writes_$$task.log \
+	    || exit 1; \
+	  grep -q "DONE (FAIL, rc=2)" $(BUILD)/writes_$$task.log || exit 1; \
+	  grep -q "failed assertion solve_lane_writes.*\.$$claim at" $(BUILD)/writes_$$task.log || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------
