@@ -208,6 +208,15 @@ module solve_lane_writes #(
   localparam logic [5:0] ROW_SHIFT = 6'd0;
 `endif
 
+`ifdef RESET_CLAIMS
+  // No job accepted in a reset cycle
+  always @* begin
+    if (started && !rst_n) begin
+      reset_load: assert (!load);
+    end
+  end
+`endif
+
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_reset
     logic [1:0] id;
 
