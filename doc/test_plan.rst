@@ -593,14 +593,16 @@ of the new draw.
    * - 109
      - solve_regfile.sv:103, write select of entry 5 in context 2 by lane
        1, its context term stuck at 1
-     - Not reachable, shown by the select analysis and the spacing proof
-       below. Context 2's entry 5 then also takes lane 1's writes of
-       entry 5 in contexts 0 and 1. The two-lane program writes entry 5
-       only from factor20, in program cycle 21 of an RB, and the entry
-       holds a value that its RB still reads in cycles -1 to 17 (R20) and
-       21 to 50 (L20). The writes of the other contexts fall in cycles
-       -75, -27, 69 and 117 of an RB of context 2, outside both spans. The
-       mutant survives every run because no input can show it.
+     - Not reachable, by the select analysis, the spacing proof and the
+       lane write proofs below. Context 2's entry 5 then also takes lane
+       1's writes of entry 5 in contexts 0 and 1. The two-lane program
+       writes entry 5 only from factor20, in program cycle 21 of an RB, and
+       the entry holds a value that its RB still reads in cycles -1 to 17
+       (R20) and 21 to 50 (L20). The writes of the other contexts fall in
+       cycles -75, -27, 69 and 117 of an RB of context 2, outside both
+       spans. The mutant survives every run because no input can show it,
+       and it still counts as a survivor in the sign-off mutant check,
+       since no test kills it.
 
 Lane write selects across contexts
 ----------------------------------
@@ -621,11 +623,69 @@ after it, and once the last record is out it starts 118 cycles or more
 after it. Contexts are used in the order 0, 1, 2 from a domain reset. Both
 rules are proved on solve_seq for two and three lanes (``make -C tests/solve
 spacing``, abc pdr from a reset in the first cycle, with job_valid and
-rst_n free). A domain reset drops the RBs in flight and clears the lane
-pipelines, so two RBs on either side of it never meet in the register
-file. That step, and a lane's write in issue cycle + 4 with the context of
-its issue, were read from the RTL and are not part of the proof. The
-results below are from ``make -C tests/solve all`` on this revision.
+rst_n free).
+
+The analysis also places every lane write of an RB four program cycles
+after its issue, in the RB's own context, and lets no RB before a domain reset
+meet one after it. These two rules are proved on solve_engine for two and
+three lanes (``make -C tests/solve writes``, abc pdr from a reset in the
+first cycle, with job_valid, the job, scan_en and rst_n free). The claims
+are listed below. Each holds in every cycle after the first, and each
+claim on a lane holds in every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Claim
+     - Statement
+   * - write_issue
+     - A lane write in cycle c comes from a write issue of the same lane in
+       cycle c - 4, with that issue's context and entry.
+   * - write_lands
+     - A write issue in cycle c - 4 writes in cycle c unless a reset cycle
+       lies in cycles c - 4 to c - 1.
+   * - fetch_row
+     - An issue is the program row that the grid phase selects.
+   * - issue_cycle
+     - An issue belongs to the RB of its context, loaded since the last
+       reset cycle, and comes in that RB's program cycle, counted from 0 in
+       the cycle after the load.
+   * - reset_clear
+     - No lane write lands in the four cycles after a reset cycle.
+   * - reload_clear, reload_past
+     - No job loads a context that issued in the same cycle or in the
+       three cycles before.
+   * - reset_load
+     - No job is accepted in a reset cycle.
+
+Together they give the analysis's model of a lane write. A write in cycle c
+is the issue of cycle c - 4, which is the row of program cycle c - 4 of an
+RB of the write's context loaded after the last reset before it. No reset
+cycle and no load of that context lies between the issue and the write, so
+the RB's program cycle has advanced by exactly 4. A write in a reset cycle
+itself lands before any job after the reset is loaded. No lane write of an
+RB issued before a reset therefore lands after it. This composition is
+reasoned from the proved claims and was not checked as one assertion.
+
+The proof reads the sequencer's grid state (phase, ages and their contexts,
+the last context) for five invariants that are proved with the claims, so
+that pdr converges. The build leaves out the register file's simulation
+checks (the macro SYNTHESIS), which would pull the inverse square root unit
+into the proof. The register file's entries, clock gates and read ports are
+outside the cone of the claims, so the proof says nothing about them.
+
+Three steps of the argument still rest on reading the RTL. A lane write
+select with its context term lost takes exactly that lane's writes of the
+entry in the other contexts. An entry takes a lane write at the clock edge
+that ends the write cycle. A lane reads its operands from the register file
+in its issue cycle, which fixes the last read of each live span. The
+analysis itself is a script, checked by its damaged table, and not a formal
+proof.
+
+The results below are from ``make -C tests/solve all`` on the revision that
+added the claim reset_load, which passed in 2 min 39 s. The run times are
+the elapsed times of the proofs.
 
 .. list-table::
    :header-rows: 1
@@ -643,11 +703,31 @@ results below are from ``make -C tests/solve all`` on this revision.
      - Refused. The RB of context 0 that starts 48 cycles later writes
        entry 5 in cycle 69, while L20 is live from 21 to 80.
    * - Spacing proof, two lanes and three lanes
-     - PASS, converged
+     - PASS, converged, 21 s and 22 s
    * - Spacing proof claiming a restart no earlier than 119 cycles
-     - FAIL, counterexample at step 119
+     - FAIL, counterexample at step 119, 11 s
    * - Spacing proof claiming context 1 first after a reset
-     - FAIL, counterexample at step 1
+     - FAIL, counterexample at step 1, 4 s
+   * - Lane write timing proof (write_issue, write_lands), two lanes and
+       three lanes
+     - PASS, converged, 3 s and 3 s
+   * - Lane write reset proof (fetch_row to reset_load), two lanes and
+       three lanes
+     - PASS, converged, 29 s and 26 s
+   * - Timing proof claiming a write in issue cycle + 3
+     - FAIL on write_issue, counterexample at step 28, 5 s
+   * - Reset proof claiming that a write issued before a reset still
+       lands after it
+     - FAIL on reset_kept, counterexample at step 23, 8 s
+   * - Reset proof claiming that a lane issues a row one program cycle
+       early
+     - FAIL on issue_cycle, counterexample at step 19, 7 s
+
+Each proof task has a limit of 240 s, and the make target fails on a
+time-out, an undecided result, and a damaged claim that passes or whose
+own assertion is not among the failed ones. The damaged claims were run for two lanes only. The
+counterexample step of a damaged claim can differ between runs, and steps
+19 to 20 and 23 to 24 were seen in earlier runs of the same claims.
 
 The context term of an unreachable select changes no result under the
 program, so a later mutant there is answered by this table and not by a
@@ -663,8 +743,9 @@ the analysis and the bench agree on all 18.
 
 The analysis does not cover the inverse square root unit's write select
 or the load port, which take their contexts on other paths. The sign-off
-mutant check was not run again for this change, which touches no RTL, and
-mutant 109 stays a survivor in its count.
+mutant check was not run again for the lane write proofs, which touch no
+RTL. Mutant 109 stays a survivor in its count, because a proof that it
+is unreachable does not kill it.
 
 What is not checked
 ===================
