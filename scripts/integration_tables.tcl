@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/clock_classes.tcl
 
 proc fail {message} {
   puts "integration_tables: FAIL, $message"
@@ -30,57 +31,68 @@ foreach file [list $::env(CLOCK_DATABASE) $::env(CLOCK_SPEF) $model] {
 read_physical
 read_timing [list $corner $corner_code]
 read_db $::env(CLOCK_DATABASE)
+set_parasitics
+read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set_parasitics
-read_spef $::env(CLOCK_SPEF)
 
 # -----------------------------------------------------------------------------
 # Registers on port paths
 # -----------------------------------------------------------------------------
-# Clock, reset and scan enable ports carry no budget.
-set skipped {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}
-set inputs  [lmap port [all_inputs] {
-  expr {[get_full_name $port] in $skipped ? [continue] : $port}
-}]
-set port_registers {}
-foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
-  lappend port_registers [get_full_name $cell]
-}
-foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
-  lappend port_registers [get_full_name $cell]
-}
-set port_registers [lsort -unique $port_registers]
+set port_registers [port_register_names]
 
 # -----------------------------------------------------------------------------
 # Insertion delay and skew
 # -----------------------------------------------------------------------------
-# Late arrivals at every register clock pin, SRAM macros included, as the
-# clock report measures them.
+# all_registers -clock leaves out a register that neither clock reaches, so
+# each one is looked for here. Only the spare flops, whose clock is tied low,
+# may be unclocked.
+set clocked [dict create]
+foreach clock {core_clk cfg_clk} {
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    dict set clocked [get_full_name $register] $clock
+  }
+}
+foreach register [all_registers -edge_triggered] {
+  set name [get_full_name $register]
+  if {![dict exists $clocked $name] && ![string match $spare_prefix* $name]} {
+    fail "$corner $name has no clock arrival"
+  }
+}
+
+# Mid arrivals, halfway between early and late, as the clock report and
+# sign-off read a latency. The mean is the registers' alone, as in the clock
+# report and the port budgets. The minimum, maximum and skew also count the
+# SRAM clock pins, because the chip sees their insertion too.
 set row          $corner_code
 set worst_offset 0.0
 set worst_clock  ""
 set worst_pin    ""
 foreach clock {core_clk cfg_clk} {
-  set arrivals      {}
-  set port_arrivals {}
+  set arrivals          {}
+  set register_arrivals {}
+  set port_arrivals     {}
   foreach register [all_registers -clock $clock -edge_triggered] {
+    set macro [[[sta::sta_to_db_inst $register] getMaster] isBlock]
     foreach pin [get_pins -of_objects $register -filter "is_clock"] {
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [pin_arrival $pin mid]
       if {$arrival eq "" || $arrival > 1e20} {
         fail "$corner [get_full_name $pin] has no clock arrival"
       }
       lappend arrivals $arrival
+      if {!$macro} {
+        lappend register_arrivals $arrival
+      }
       if {[get_full_name $register] in $port_registers} {
         lappend port_arrivals [list [get_full_name $pin] $arrival]
       }
     }
   }
-  if {[llength $arrivals] == 0 || [llength $port_arrivals] == 0} {
+  if {[llength $register_arrivals] == 0 || [llength $port_arrivals] == 0} {
     fail "$corner $clock has no register or no port register"
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
   set low  [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   foreach entry $port_arrivals {
@@ -93,8 +105,9 @@ foreach clock {core_clk cfg_clk} {
     }
   }
   append row [format "  %.1f / %.1f / %.1f  %.1f" $low $mean $high [expr {$high - $low}]]
-  puts [format "integration_tables: %s %s registers %d, port registers %d" \
-    $corner_code $clock [llength $arrivals] [llength $port_arrivals]]
+  puts [format "integration_tables: %s %s registers %d, SRAM clock pins %d, port registers %d" \
+    $corner_code $clock [llength $register_arrivals] \
+    [expr {[llength $arrivals] - [llength $register_arrivals]}] [llength $port_arrivals]]
 }
 append row [format "  %+.1f (%s)" $worst_offset $worst_clock]
 puts "integration_tables: $corner_code worst port register $worst_pin"
