@@ -228,27 +228,31 @@ Insertion delay and skew
 ------------------------
 
 The insertion delay from each clock pin to the block's registers is given in
-the table below, in ps, as ``scripts/integration_tables.tcl`` measures it on
-R12's final database with its final extraction (late arrivals at every
-register and SRAM clock pin, one corner a session). Skew is the spread over
-all registers of the clock, and the last column gives the port register
-farthest from the mean. The spare flops have their clock tied low and are
-not counted. The table reads late arrivals, as R9's did, and not the
-halfway latencies of the clock report and sign-off, so its figures differ in
-kind from the sign-off figures above.
+the table below, in ps. ``scripts/integration_tables.tcl`` measured it on the
+release's final database of sign-off run R12 with its final extraction, one
+corner a session. It reads each latency halfway between its early and late
+arrival, as the clock report does. The mean is taken over the registers
+alone, which is the mean that the port budgets are referred to. The minimum,
+the maximum and the skew between them also count the SRAM clock pins. The
+last column gives the port register farthest from the mean. The spare flops
+have their clock tied low and are not counted.
 
 ======  ===========================  =====  ===========================  =====  =====================
 Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
 ======  ===========================  =====  ===========================  =====  =====================
-SS      277.9 / 353.9 / 365.4        87.5   346.3 / 347.6 / 348.3        2.0    -10.3 (core_clk)
-TT      191.7 / 260.5 / 269.1        77.4   245.6 / 246.6 / 247.2        1.6    +8.6 (core_clk)
-FF      143.9 / 207.7 / 217.5        73.6   187.3 / 188.1 / 188.9        1.6    +9.8 (core_clk)
+SS      257.9 / 326.6 / 337.1        79.2   325.4 / 326.4 / 327.0        1.6    -7.5 (core_clk)
+TT      178.2 / 241.3 / 250.2        72.0   231.0 / 231.8 / 232.4        1.4    +8.8 (core_clk)
+FF      134.2 / 193.1 / 202.7        68.5   176.4 / 177.1 / 177.8        1.4    +9.5 (core_clk)
 ======  ===========================  =====  ===========================  =====  =====================
 
-The core_clk minimum and skew count the SRAM clock pins, which their branch
-puts ahead of the registers by design. The worst port register is the valid
-register of the DMRS input at SS and a second-stage register of the
-pass-through bus at TT and FF.
+The core_clk minimum is an SRAM clock pin, since the SRAM branch puts those
+pins ahead of the registers by design. Over the registers alone the clock
+report of the same database gives a core_clk skew of 20.1, 18.4 and 19.2 ps
+at SS, TT and FF. The worst port register is a data register of the DMRS
+input at SS and a second-stage register of the pass-through bus at TT and
+FF. The clocks check of sign-off reads the same kind of latency on its own
+extraction of the final layout, and its worst port register (see `Clock
+tree`_) lies 1.5, 1.1 and 1.0 ps farther from the mean than the table's.
 
 The timing models carry the clock tree as min_clock_tree_path and
 max_clock_tree_path arcs. Their rising values at zero input slew are given in
