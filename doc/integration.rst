@@ -246,13 +246,15 @@ FF      134.2 / 193.1 / 202.7        68.5   176.4 / 177.1 / 177.8        1.4    
 ======  ===========================  =====  ===========================  =====  =====================
 
 The core_clk minimum is an SRAM clock pin, since the SRAM branch puts those
-pins ahead of the registers by design. Over the registers alone the clock
-report of the same database gives a core_clk skew of 20.1, 18.4 and 19.2 ps
-at SS, TT and FF. The worst port register is a data register of the DMRS
-input at SS and a second-stage register of the pass-through bus at TT and
-FF. The clocks check of sign-off reads the same kind of latency on its own
-extraction of the final layout, and its worst port register (see `Clock
-tree`_) lies 1.5, 1.1 and 1.0 ps farther from the mean than the table's.
+pins ahead of the registers by design. That minimum and the core_clk skew
+rest on the macro's typical-only view and are estimates. Over the registers
+alone the clock report of the same database gives a core_clk skew of 20.1,
+18.4 and 19.2 ps at SS, TT and FF. The worst port register is a data
+register of the DMRS input at SS and a second-stage register of the
+pass-through bus at TT and FF. The clocks check of sign-off reads the same
+kind of latency on its own extraction of the final layout, and its worst
+port register (see `Clock tree`_) lies 1.5, 1.1 and 1.0 ps farther from the
+mean than the table's.
 
 The timing models carry the clock tree as min_clock_tree_path and
 max_clock_tree_path arcs. Their rising values at zero input slew are given in
