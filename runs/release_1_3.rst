@@ -405,6 +405,70 @@ those kept in ``views/`` (the rebuilt check). It wrote ``runs/signoff.csv``
 with setup +30.2 ps and hold +11.8 ps for both the release and the ECO
 variant.
 
+Insertion table
+===============
+
+The insertion table of the integration notes read late arrivals at every
+clock pin, while the clock report and the clocks check of sign-off read each
+latency halfway between its early and late arrival. Its R12 means therefore
+lay 27.3, 19.2 and 14.6 ps later at SS, TT and FF than the clock report's,
+and its worst port register could not be set beside the clocks check.
+
+``scripts/integration_tables.tcl`` now takes each arrival through the clock
+classes' own mid reading and its port registers from the list that the
+clock report uses. The mean is the registers' alone, as the port budgets
+refer to it, and the minimum and skew still count the SRAM clock pins. A
+register that neither clock reaches, other than a spare flop, now stops the
+session, because ``all_registers -clock`` would drop it from the count
+unseen.
+
+The script ran on R12's final database and final extraction, read from
+R12's build folder, one corner a session with four threads and the settings
+of ``make integration-tables``. Each session took 6 to 8 s and ended in
+PASS. The outline and timing model arc lines equal R12's to the last digit.
+The other lines are given below.
+
+::
+
+   integration_tables: SS core_clk registers 18072, SRAM clock pins 8, port registers 660
+   integration_tables: SS cfg_clk registers 128, SRAM clock pins 0, port registers 83
+   integration_tables: SS worst port register u_front_end.u_dmrs_in.port_data[127]$_DFF_P_/CLK
+   integration_tables: insertion SS  257.9 / 326.6 / 337.1  79.2  325.4 / 326.4 / 327.0  1.6  -7.5 (core_clk)
+   integration_tables: TT worst port register u_pass_through.data_out[124]$_DFF_P_/CLK
+   integration_tables: insertion TT  178.2 / 241.3 / 250.2  72.0  231.0 / 231.8 / 232.4  1.4  +8.8 (core_clk)
+   integration_tables: FF worst port register u_pass_through.data_out[124]$_DFF_P_/CLK
+   integration_tables: insertion FF  134.2 / 193.1 / 202.7  68.5  176.4 / 177.1 / 177.8  1.4  +9.5 (core_clk)
+
+The table below sets the late-arrival table of R12's own integration run
+against the new script and the clock report, both run on the same database
+in the same way.
+
+============================  =====================  =====================  =====================
+Figure (SS / TT / FF, ps)     Late, R12              Mid, new script        Clock report
+============================  =====================  =====================  =====================
+core_clk mean                 353.9 / 260.5 / 207.7  326.6 / 241.3 / 193.1  326.6 / 241.3 / 193.1
+core_clk maximum              365.4 / 269.1 / 217.5  337.1 / 250.2 / 202.7  337.1 / 250.2 / 202.7
+core_clk skew                 87.5 / 77.4 / 73.6     79.2 / 72.0 / 68.5     20.1 / 18.4 / 19.2
+cfg_clk mean                  347.6 / 246.6 / 188.1  326.4 / 231.8 / 177.1  326.4 / 231.8 / 177.1
+Worst port register           -10.3 / +8.6 / +9.8    -7.5 / +8.8 / +9.5     -7.5 / +8.8 / +9.5
+============================  =====================  =====================  =====================
+
+The clock report's skew is over the registers alone, and the new script's
+over the SRAM clock pins too. The clocks check of R12's sign-off, on its own
+extraction, put the worst port register at 9.0, 9.9 and 10.5 ps.
+
+The script was run on four bad inputs, and each stopped it with exit 1 and
+the lines below: a database that does not exist, a corner named slowest, a
+views folder without the models, and a copy of ``constraints/func.sdc``
+that disables the clock buffer driving u_pass_through.data_out[124].
+
+::
+
+   integration_tables: FAIL, cannot read /var/cache/lielupe_ce/work/h_insert/build/lielupe_ce/integration/missing.odb
+   integration_tables: FAIL, no corner slowest
+   integration_tables: FAIL, cannot read /var/cache/lielupe_ce/work/h_insert/build/lielupe_ce/integration/empty_views/lielupe_ce_func_ff.lib
+   integration_tables: FAIL, slow u_pass_through.data_out[101]$_DFF_P_ has no clock arrival
+
 What failed or went unchecked
 =============================
 
@@ -432,5 +496,14 @@ What failed or went unchecked
 - The ECO variant's scan check traces its failing cases without shifting
   them, and refuses a spare flop put in series on a chain. The Vt report
   and the spare report read the release only.
+- The insertion table's sessions ran by hand with the settings of ``make
+  integration-tables``, except that RESULTS_DIR named the clone's own build
+  folder, which the script does not read. The target's other sessions (port
+  slack, model pins, sign-off figures) were not run again, so their tables
+  stand from R12's own run.
+- No bad input reached the script's stop on a clock pin that has a clock
+  but no early or late arrival. The stop on a register that no clock
+  reaches was seen to fail.
+- The script was not run on a second outline, since no views of one exist.
 - Figures that touch the SRAMs rest on the macro's typical-only view and
   are estimates.
