@@ -460,13 +460,14 @@ extraction, put the worst port register at 9.0, 9.9 and 10.5 ps.
 The script was run on four bad inputs, and each stopped it with exit 1 and
 the lines below: a database that does not exist, a corner named slowest, a
 views folder without the models, and a copy of ``constraints/func.sdc``
-that disables the clock buffer driving u_pass_through.data_out[124].
+that disables the clock buffer driving u_pass_through.data_out[124]. The
+paths are given from the clone's folder.
 
 ::
 
-   integration_tables: FAIL, cannot read /var/cache/lielupe_ce/work/h_insert/build/lielupe_ce/integration/missing.odb
+   integration_tables: FAIL, cannot read build/lielupe_ce/integration/missing.odb
    integration_tables: FAIL, no corner slowest
-   integration_tables: FAIL, cannot read /var/cache/lielupe_ce/work/h_insert/build/lielupe_ce/integration/empty_views/lielupe_ce_func_ff.lib
+   integration_tables: FAIL, cannot read build/lielupe_ce/integration/empty_views/lielupe_ce_func_ff.lib
    integration_tables: FAIL, slow u_pass_through.data_out[101]$_DFF_P_ has no clock arrival
 
 What failed or went unchecked
