@@ -307,7 +307,13 @@ flow-present:
 	@test -f flow/flow.mk || { echo "check: flow/flow.mk is missing, so the layout stages cannot run"; exit 1; }
 	@test -n "$(PLACED_DONE)" || { echo "check: flow/flow.mk sets no PLACED_DONE"; exit 1; }
 
-CHECK_STEPS = tools-check signoff-bench sram-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check
+CHECK_STEPS = tools-check signoff-bench sram-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check check-wide
+
+# The wide derivative from the same netlist, placed and held to its floorplan
+.PHONY: check-wide
+check-wide:
+	$(MAKE) --no-print-directory OUTLINE=wide place_detail
+	$(MAKE) --no-print-directory OUTLINE=wide floorplan-check
 
 .PHONY: check
 check:
