@@ -741,3 +741,178 @@ register the inputs and the read data of every macro. N_LANES stays at 2,
 because one lane cannot meet 48 cycles per RB and three lanes move the size
 further from the specification's estimate. The sign-off size limit is 1.5
 times the planned 100,000 cells.
+
+Wide derivative
+===============
+
+Purpose and name
+----------------
+
+The derivative ``lielupe_ce-wide`` is the same block in an outline wider
+than tall, for a chip that places the estimator in a short slot along its
+west to east data path. It has the release's RTL, synthesized netlist,
+ports, constraints, margins and targets, and its cell and module names stay
+``lielupe_ce``. A chip takes one of the two outlines. The derivative's
+layout settings are those of the release, replaced where the outline needs
+it in ``flow/settings_wide.tcl``, and ``make OUTLINE=wide`` builds it in a
+folder of its own. Release 1.3 stays as it was signed off.
+
+Outline
+-------
+
+The outline is held to a core aspect ratio, width over height, of 1.28 to
+1.30. The outline check and this plan measure the core, whose ratio lies a
+little above the die's (a die ratio of 1.298 is a core ratio of 1.305).
+
+The core is sized from the current netlist at the 53% starting
+utilization, counted as in `Floorplan`_. Its cells take 12,602.8 um2 with
+its 18,200 plain flops at the area of their scan twins, and the macros
+take 11,235.8 um2, so the core needs 23,838.6 / 0.53 = 44,978.5 um2. At the
+ratio of 1.29, the middle of the range, the height is 186.73 um, which
+rounds up to 692 rows of 0.27 um, or 186.84 um. The width is then
+44,978.5 / 186.84 = 240.73 um, which rounds up to 4,459 sites, or
+240.786 um. The core is 240.786 x 186.84 um (44,988.5 um2, ratio 1.2887,
+53.0%), and the margin of 2.16 um gives a die of 245.106 x 191.16 um, or
+46,854.5 um2, under the goal of 47,563 um2.
+
+The frozen count of the release (24,215.0 um2) would not serve. At this
+ratio it needs 697 rows and 4,496 sites, a die of 47,570 um2, over the
+goal. The current netlist is 376.4 um2 smaller than that count, 49 um2 of
+it from the register file's write masks.
+
+Macro row and channels
+----------------------
+
+The eight SRAMs keep the release's order, orientations and pairing along
+the south edge. The row is laid out from west to east as listed in the
+table below.
+
+==============  ===================================  =========  ==========
+Position        Content                              Width      Subtotal
+==============  ===================================  =========  ==========
+West column     pass-through stage 1                 14.96 um   14.96 um
+Pair 1          u_track_sram[0], channel,            52.72 um   67.68 um
+                u_track_sram[1]
+Pair 2          u_track_sram[2], channel,            52.72 um   120.39 um
+                u_weight_sram[0]
+Pair 3          u_weight_sram[1], channel,           52.72 um   173.11 um
+                u_weight_sram[2]
+Pair 4          u_weight_sram[3], channel,           52.72 um   225.83 um
+                u_weight_sram[4]
+East column     pass-through stage 2                 14.96 um   240.79 um
+==============  ===================================  =========  ==========
+
+The row of the release leaves 41.0 um of the wider core spare. It all goes
+to the four channels, which grow from 9 to 19.278 um (357 sites). The end
+columns keep the release's width. Their 148 pass-through registers take
+about 54 um2 of a column's 1,260 um2, and the release's final layout shows
+them mostly empty. The pass-through bus crosses the macro band on M6 over
+the macros, so a wider end column would shorten none of its wires. The
+channels hold the interface registers of their two SRAMs and the hold
+buffers of their 276 inputs, and the logic band is 41.85 um lower than the
+release's, so the logic that the band no longer holds is best placed
+beside the SRAMs it feeds. A channel of 19.278 um also stays within the
+28.6 um that one column of spare clusters covers (`Spare grid`_).
+
+Logic band
+----------
+
+The band is 102.84 um tall and 240.786 um wide, 24,762 um2 against the
+release's 28,909 um2. The units keep the release's order from west to east.
+In the derivative's first layout the DMRS input, LS unit, RB buffer and
+covariance unit lie in the west half, the tracker above its three SRAM
+channels, the register file at the centre, and the lanes, the record, the
+inverse square root unit and the weight buffer in the east third, above
+the weight SRAMs. The configuration registers lie along the north edge.
+
+Pins
+----
+
+The release's pins cannot be kept in the new outline, so the floorplan
+stage places every pin afresh. pt_in and pt_out take the same heights and
+bit order on M6, seven tracks apart and clear of the M6 straps, inside the
+macro band. The other pins are placed within their edge's span by the pin
+placer. Each group is listed in the table below with the room each pin has
+along its span.
+
+=====  ===================  ====  ===========================  ============
+Edge   Group                Pins  Span                         Per pin
+=====  ===================  ====  ===========================  ============
+West   pt_in                 148  macro band, 84 um            0.57 um
+West   DMRS input            131  logic band, 102.8 um         0.79 um
+East   pt_out                148  macro band, 84 um            0.57 um
+East   Equalizer port        152  logic band, 102.8 um         0.68 um
+North  AXI4-Lite, clocks,    143  whole edge, 240.8 um         1.68 um
+       resets and scan
+=====  ===================  ====  ===========================  ============
+
+core_clk enters at the middle of the north edge, as in the release.
+
+Power grid
+----------
+
+The grid has the release's layers, widths, pitches and offsets, counted
+from the core's corner. The wider core takes 12 M9 straps of each rail
+where the release has 10 and 11, and the lower core shortens every strap
+by 41.85 um.
+
+Spare grid
+----------
+
+The spare cells keep the release's cluster and rule, every register within
+20 um of a cluster. The band grid has 10 columns and 4 rows of 24.08 x
+25.71 um, whose centres lie at most 17.6 um from any point of their cell.
+Each channel and end column takes three clusters 28 um apart, as in the
+release, so a channel's farthest point lies sqrt(9.64^2 + 14^2) = 17.0 um
+from one. The 58 clusters are 754 cells and 102.3 um2, about 0.75% of the
+standard-cell area. An end column wider than 28.6 um would have needed a
+second column of clusters.
+
+Tree of the derivative
+----------------------
+
+The tree is built with the release's settings and targets, with one
+difference. The SRAM row spans 210.9 um between the end columns against the
+release's 169.8 um, so the SRAM branch, whose gates stand beside the
+macros' clock pins, is slower. At tap depths 4 to 6 it
+came at most 36.5 ps ahead of the mean at FF, against the target of
+50 +- 10 ps, and the depth 4 feed carried 1.97 times its siblings' load.
+The tree stage therefore also tries a tap at depth 3.
+
+The cfg_clk delay chain is matched at FF as well as at SS (the setting
+``latency_match_corners``, which the release keeps at SS alone). The chain
+is made of cells, and release 1.3's cfg_clk insertion grew 1.84 times from
+FF to SS (177.1 to 326.4 ps by the mean) against 1.69 times for core_clk's
+tree (193.1 to 326.6 ps), so a chain matched at SS alone left cfg_clk
+16.0 ps early at FF. The tree stage builds the chain at SS and tries the
+chain cell's faster flavours where the fast corner misses. The ECO stage
+swaps chain buffers from the port inwards to the next faster or slower
+flavour while that brings the worse of the two corners nearer, which needs
+no new wire. TT, which the flow does
+not time, lies between the two corners and is checked by the clock report.
+
+Two rules of the tree and ECO stages serve both outlines and change nothing
+in the release. A port register more than 15 ps late sits on a late leaf of
+an on-time class, and such leaves take the late class options. A class that
+the extraction moves beyond 10 ps at SS takes the next slower flavour on
+its own tree buffers, leaves first, or the next faster if late, at the ECO
+stage.
+
+Settings
+--------
+
+The derivative's settings differ from the release's as listed in the
+table below.
+
+=====================  ==================  ==================  =============================
+Setting                Release             Derivative          Reason
+=====================  ==================  ==================  =============================
+core_width             199.800 um          240.786 um          outline
+core_height            228.690 um          186.840 um          outline
+sram_channel           9.0 um              19.278 um           spare width of the row
+pin_source             release 1.0 pins    placed afresh       outline
+spare_band_columns     8                   10                  wider band
+spare_band_rows        6                   4                   lower band
+sram_branch_depths     4 5 6               3 4 5 6             wider SRAM row
+latency_match_corners  slow                slow fast           cfg_clk at FF
+=====================  ==================  ==================  =============================
