@@ -721,3 +721,148 @@ port timing*.
        mid mean lies within 5 ps of core_clk's at SS.
      - Run. The ECO stage and clock report of L21 (0.1 ps at the stage,
        -0.1 ps in the report).
+
+Reading of release 1.3 and the derivative's plan
+================================================
+
+Release 1.4 adds the wide derivative ``lielupe_ce-wide`` beside an
+unchanged release 1.3. A reading of what landed for 1.3 found DR-58 to
+DR-61, a reading of the derivative's plan found DR-62 to DR-68, and the
+derivative's first layout found DR-69 to DR-71. The runs are recorded in
+*Release 1.4 wide derivative*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - DR-58
+     - The cfg_clk registers lay 0.1 ps from core_clk's register mean at SS
+       but 9.5 ps early at TT and 16.0 ps early at FF in R12, because the
+       delay chain is made of cells, whose delay scaled 1.84 times from FF
+       to SS against 1.69 for core_clk's wire-heavy tree.
+     - medium
+     - The setting latency_match_corners names the corners at which the
+       chain must meet core_clk. The tree stage tries the chain cell's
+       faster flavours where a listed corner misses, and the ECO stage
+       trades chain flavours on the extraction for the worse listed
+       corner. The derivative lists SS and FF. The release keeps SS alone,
+       so that its DEF stays as signed off, and its 16.0 ps at FF stands.
+     - Run. The clock report of layout W1 (+6.1, -0.7 and -5.6 ps at SS,
+       TT and FF). The release's rebuilt DEF kept its checksum.
+   * - DR-59
+     - The insertion table of the integration notes read late arrivals,
+       while the clock report, sign-off and the chip read each latency
+       halfway between its early and late arrival.
+     - low
+     - scripts/integration_tables.tcl reads mid arrivals through the clock
+       report's procedures, and an unclocked register fails it.
+     - Run. The script on R12's final database at SS, TT and FF, and four
+       bad inputs, each of which failed.
+   * - DR-60
+     - Mutant 109's unreachability rested on two steps read from the RTL,
+       the lane write in issue cycle + 4 with its issue's context, and the
+       RBs that a domain reset drops.
+     - low
+     - No change to the design. sby proofs on solve_engine, for two and
+       three lanes, cover both steps, and three damaged claims must fail.
+     - Run. make -C tests/solve writes. Mutant 109 still counts as a
+       survivor in the sign-off mutant check, and the steps that remain
+       read from the RTL are listed in the test plan.
+   * - DR-61
+     - The plan gave no figure for the tree's depth. Release 1.3's tree has
+       14 levels, 1,963 buffers and inverters and a mean insertion of
+       326.6 ps at SS, against 1,526 and 275.1 ps in release 1.2.
+     - low
+     - The run record gives levels, buffers and insertion for both outlines
+       and the cause of the derivative's rise.
+     - Run. Layout W1 and the release's final database, one corner a
+       session.
+   * - DR-62
+     - The derivative's aspect range was first stated on the die, while the
+       outline check measures the core (a die ratio of 1.298 is a core
+       ratio of 1.305).
+     - medium
+     - The plan and the outline check hold the core's width over height to
+       1.28 to 1.30, and the core to the derivative's settings.
+     - Run. The outline check of W1 (1.2887), and the derivative's core
+       turned upright, which fails the aspect and the outline.
+   * - DR-63
+     - A cfg_clk target at three corners could not be met by the chain and
+       trim scripts that the release shares without changing the release's
+       DEF.
+     - high
+     - As DR-58. One setting holds the rule, and its release value repeats
+       L21's three trimmed buffers.
+     - Run. The release rebuilt with the changed scripts has the final DEF
+       checksum of release 1.3.
+   * - DR-64
+     - The release's [[rebuilt]] patterns would take derivative views named
+       lielupe_ce_wide_* for the release's and fail its rebuilt check.
+     - medium
+     - The derivative's views keep the cell's file names in a folder of
+       their own, views/lielupe_ce-wide/, which the release's patterns do
+       not reach.
+     - Planned. The rebuilt checks of both sign-off runs.
+   * - DR-65
+     - Sign-off runs side by side outgrew the machine's 47 GB in R9, and the
+       kernel stopped the second.
+     - medium
+     - make signoff runs the release's, the ECO variant's and the
+       derivative's sign-off one after the other.
+     - Planned. The whole make signoff of release 1.4.
+   * - DR-66
+     - The release was to stay byte-identical, with no DEF of it kept to
+       compare against.
+     - medium
+     - The release rebuilt from 26958ac gave the final DEF's sha256 and a
+       digest of its GDS with the stream's date stamps zeroed, which
+       signoff/release_1_3.checksums holds. make signoff compares both, and
+       a moved DEF and a cut GDS must fail.
+     - Run. release-checksum on the release rebuilt from the derivative's
+       flow.
+   * - DR-67
+     - An end column of 36.8 um, which a centred row with the 1.2 channels
+       leaves, puts its outer registers about 23 um from a cluster of the
+       1.2 grid, since one column of clusters covers at most 28.6 um.
+     - medium
+     - The end columns keep 15 um and the channels take the spare width
+       (19.278 um). The band grid has 10 columns and 4 rows.
+     - Run. The spare report of W1.
+   * - DR-68
+     - At the derivative's ratio the frozen cell count of 24,215.0 um2 gives
+       no whole-row, whole-site outline under the die goal (697 rows by
+       4,496 sites, a die of 47,570 um2).
+     - medium
+     - The core is sized from the current netlist, 23,838.6 um2, to 692 rows
+       by 4,459 sites and a die of 46,854.5 um2.
+     - Run. The outline and floorplan checks of W1.
+   * - DR-69
+     - The SRAM row is 41.1 um wider, and at tap depths 4 to 6 the SRAM
+       branch came at most 36.5 ps ahead of the mean at FF, with a depth 4
+       feed at 1.97 times its siblings' load.
+     - medium
+     - The derivative's tree stage also tries depth 3.
+     - Run. The tree stage of W1 (53.9 and 48.2 ps at SS and FF, feed
+       ratio 1.04).
+   * - DR-70
+     - At the tree stage 29 pass-through stage 2 registers in the far
+       corner of the east column came up to 16.6 ps late at SS, in a class
+       0.0 ps from the mean.
+     - medium
+     - Leaves of port registers outside the 15 ps window take the late
+       class options, and the best stays.
+     - Run. The tree stage of W1 (29 to 0, both leaves on BUFx12f in LVT).
+   * - DR-71
+     - The extraction moved two small gated classes to 10.5 and 10.4 ps
+       early at SS after the tree stage held them within 10 ps on
+       estimated wires.
+     - medium
+     - A class beyond the limit at SS on the extraction takes the next
+       slower flavour on its own tree buffers, leaves first, at the ECO
+       stage.
+     - Run. The ECO stage of W1 (-1.9 and -4.0 ps).
