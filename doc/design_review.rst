@@ -752,7 +752,7 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
        trades chain flavours on the extraction for the worse listed
        corner. The derivative lists SS and FF. The release keeps SS alone,
        so that its DEF stays as signed off, and its 16.0 ps at FF stands.
-     - Run. The clock report of layout W1 (+6.1, -0.7 and -5.6 ps at SS,
+     - Run. The clock report of layout W5 (+6.1, -0.7 and -5.6 ps at SS,
        TT and FF). The release's rebuilt DEF kept its checksum.
    * - DR-59
      - The insertion table of the integration notes read late arrivals,
@@ -780,7 +780,7 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
      - low
      - The run record gives levels, buffers and insertion for both outlines
        and the cause of the derivative's rise.
-     - Run. Layout W1 and the release's final database, one corner a
+     - Run. Layout W5 and the release's final database, one corner a
        session.
    * - DR-62
      - The derivative's aspect range was first stated on the die, while the
@@ -789,7 +789,7 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
      - medium
      - The plan and the outline check hold the core's width over height to
        1.28 to 1.30, and the core to the derivative's settings.
-     - Run. The outline check of W1 (1.2887), and the derivative's core
+     - Run. The outline check of W5 (1.2887), and the derivative's core
        turned upright, which fails the aspect and the outline.
    * - DR-63
      - A cfg_clk target at three corners could not be met by the chain and
@@ -832,7 +832,7 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
      - medium
      - The end columns keep 15 um and the channels take the spare width
        (19.278 um). The band grid has 10 columns and 4 rows.
-     - Run. The spare report of W1.
+     - Run. The spare report of W5.
    * - DR-68
      - At the derivative's ratio the frozen cell count of 24,215.0 um2 gives
        no whole-row, whole-site outline under the die goal (697 rows by
@@ -840,14 +840,14 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
      - medium
      - The core is sized from the current netlist, 23,838.6 um2, to 692 rows
        by 4,459 sites and a die of 46,854.5 um2.
-     - Run. The outline and floorplan checks of W1.
+     - Run. The outline and floorplan checks of W5.
    * - DR-69
      - The SRAM row is 41.1 um wider, and at tap depths 4 to 6 the SRAM
        branch came at most 36.5 ps ahead of the mean at FF, with a depth 4
        feed at 1.97 times its siblings' load.
      - medium
      - The derivative's tree stage also tries depth 3.
-     - Run. The tree stage of W1 (53.9 and 48.2 ps at SS and FF, feed
+     - Run. The tree stage of W5 (53.9 and 48.2 ps at SS and FF, feed
        ratio 1.04).
    * - DR-70
      - At the tree stage 29 pass-through stage 2 registers in the far
@@ -856,7 +856,7 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
      - medium
      - Leaves of port registers outside the 15 ps window take the late
        class options, and the best stays.
-     - Run. The tree stage of W1 (29 to 0, both leaves on BUFx12f in LVT).
+     - Run. The tree stage of W5 (29 to 0, both leaves on BUFx12f in LVT).
    * - DR-71
      - The extraction moved two small gated classes to 10.5 and 10.4 ps
        early at SS after the tree stage held them within 10 ps on
@@ -865,4 +865,4 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
      - A class beyond the limit at SS on the extraction takes the next
        slower flavour on its own tree buffers, leaves first, at the ECO
        stage.
-     - Run. The ECO stage of W1 (-1.9 and -4.0 ps).
+     - Run. The ECO stage of W5 (-1.9 and -4.0 ps).

@@ -819,11 +819,12 @@ Logic band
 
 The band is 102.84 um tall and 240.786 um wide, 24,762 um2 against the
 release's 28,909 um2. The units keep the release's order from west to east.
-In the derivative's first layout the DMRS input, LS unit, RB buffer and
-covariance unit lie in the west half, the tracker above its three SRAM
-channels, the register file at the centre, and the lanes, the record, the
-inverse square root unit and the weight buffer in the east third, above
-the weight SRAMs. The configuration registers lie along the north edge.
+In layout W5 (see *Release 1.4 wide derivative*) the DMRS input, LS unit,
+RB buffer and covariance unit lie in the west half, the tracker above its
+three SRAM channels, the register file at the centre, and the lanes, the
+record, the inverse square root unit and the weight buffer in the east
+third, above the weight SRAMs. The configuration registers lie along the
+north edge.
 
 Pins
 ----
@@ -852,9 +853,9 @@ Power grid
 ----------
 
 The grid has the release's layers, widths, pitches and offsets, counted
-from the core's corner. The wider core takes 12 M9 straps of each rail
-where the release has 10 and 11, and the lower core shortens every strap
-by 41.85 um.
+from the core's corner. The wider core takes 11 M9 straps of each rail,
+where the release has 9 of VDD and 10 of VSS, and the lower core shortens
+every strap by 41.85 um.
 
 Spare grid
 ----------
