@@ -55,6 +55,15 @@ L19    tap search, 14 ps hold        GDS           25.2       0      14.1       
 L20    cfg_clk trimmed, late         GDS           25.2       0      14.1        n/a       n/a    n/a
 L21    cfg_clk trimmed, mid          GDS           25.2       0      14.1        n/a       n/a    n/a
 R12    clean checkout of e94f208     sign-off      30.2       0      11.8        0         0      13,625 um²
+B1     clean checkout of 26958ac     GDS           25.2       0      14.1        n/a       n/a    n/a
+W1     derivative outline            tree stage    stopped    n/a    n/a         n/a       n/a    n/a
+W2     tap from depth 3              tree stage    stopped    n/a    n/a         n/a       n/a    n/a
+W3     late port leaves              GDS           25.2       0      14.1        n/a       n/a    n/a
+W4     classes at the ECO stage      GDS           25.2       0      14.1        n/a       n/a    n/a
+W5     leaves first                  GDS           25.1       0      14.1        n/a       n/a    n/a
+B2     release with W5's flow        GDS           25.2       0      14.1        n/a       n/a    n/a
+S1     W5, slack and clocks          sign-off      29.1       0      12.7        n/a       n/a    n/a
+R13    clean checkout of 6bbe566     sign-off      29.1       0      12.7        0         0      13,586 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -85,6 +94,14 @@ slack and clocks checks alone (``--only slack,clocks``), which gave setup
 trees between a7d30c5 and 7d58a4b, and L21 from the working tree whose
 layout files 7d58a4b committed. L21's final DEF equals R12's byte for byte,
 and L20 and L21 differ only in the cfg_clk trim.
+B1, B2, the derivative's layouts W1 to W5, S1 and R13 are recorded in
+*Release 1.4 wide derivative*. W1 and W2 stopped at the tree stage on
+missed tree targets. W1 to W5 and B2 ran from working trees between
+26958ac and 36abd90, and W5's and B2's layout files are those of 36abd90.
+B1's and B2's final DEFs equal R12's byte for byte. R13 signed off the
+release (30 checks) and the ECO variant with R12's figures, and its row
+gives the derivative's figures. The derivative failed R13's electrical
+check on one port buffer.
 
 Records
 =======
@@ -113,3 +130,6 @@ decided something.
 - *Release 1.3 clock tree and port timing* (the balanced tree and its SRAM
   branch, register classes, port timing in the flow against sign-off, the
   flow's margins and their cost, and R12).
+- *Release 1.4 wide derivative* (release 1.3's checksums, the derivative's
+  floorplan, tree by class and corner, depth, correlation, hold buffers,
+  cells by class, and R13).
