@@ -728,7 +728,8 @@ Reading of release 1.3 and the derivative's plan
 Release 1.4 adds the wide derivative ``lielupe_ce-wide`` beside an
 unchanged release 1.3. A reading of what landed for 1.3 found DR-58 to
 DR-61, a reading of the derivative's plan found DR-62 to DR-68, and the
-derivative's first layout found DR-69 to DR-71. The runs are recorded in
+derivative's first layout found DR-69 to DR-71, and the derivative's sign-off
+in R13 found DR-72. The runs are recorded in
 *Release 1.4 wide derivative*.
 
 .. list-table::
@@ -866,3 +867,16 @@ derivative's first layout found DR-69 to DR-71. The runs are recorded in
        slower flavour on its own tree buffers, leaves first, at the ECO
        stage.
      - Run. The ECO stage of W5 (-1.9 and -4.0 ps).
+   * - DR-72
+     - In R13 the derivative failed the electrical check: eq_req_addr[0]
+       met a logic gate with no port buffer. Timing-driven global
+       placement had buffered its net, so the port buffering passed it
+       over, and setup repair at the detailed placement stage then
+       rebuffered the net and left the port on logic.
+     - high
+     - The detailed placement stage gives a BUFx2 at the pin to every port
+       that met buffers alone after the port buffering and meets logic
+       after repair.
+     - Planned. The derivative's sign-off with b4bb57b. The stage mended
+       eq_req_addr[0] alone on the derivative and left the release's DEF
+       unchanged.

@@ -27,6 +27,16 @@ or in the sentence that introduces it. The scan chain lengths and the
 results of the project's scan shift and pass-through latency checks come
 from R12's project checks.
 
+Release 1.4
+===========
+
+Release 1.4 adds a second outline of the block, ``lielupe_ce-wide``, with
+the same function, ports and timing targets (`Wide derivative`_). A chip
+takes one of the two outlines. The release's own outline is unchanged: its
+final DEF and GDS are those of release 1.3, which ``make signoff`` checks
+against the checksums that release 1.3's rebuild gave, so every table of
+these notes outside `Wide derivative`_ stands as measured on R12's build.
+
 Release 1.3
 ===========
 
@@ -727,3 +737,129 @@ The following are not checked by these scripts.
   the patched logic.
 * The floorplan and scan check of CI and the spare cell report read the
   release only.
+
+Wide derivative
+===============
+
+Outline
+-------
+
+The derivative is the release's synthesized netlist in an outline wider
+than tall, for a short slot along the chip's west to east data path. Its
+cell is also named ``lielupe_ce``, and its views lie in
+``views/lielupe_ce-wide``. The outline is given in the table below, from
+the derivative's final database of R13.
+
+=================  ==========================  ==============
+Item               Value                       Source
+=================  ==========================  ==============
+Die                245.106 x 191.16 um         R13
+Core               240.786 x 186.84 um         R13
+Core offset        2.16 um on every side       R13
+Aspect ratio       1.289, width over height    R13
+=================  ==========================  ==============
+
+The eight SRAMs stand in one row along the south edge, in the release's
+order, with channels of 19.28 um, and the logic band of 102.84 um lies above
+them (*Lielupe-CE plan*, section *Wide derivative*).
+
+Pin map
+-------
+
+The derivative has the release's ports on the same edges and layers, placed
+afresh for its outline. The groups are given in the table below, as the
+derivative's abstract places them.
+
+=====  ===================  ====  =====  ====================  ===========  ================
+Edge   Group                Pins  Layer  Span (um)             Least pitch  Pin shape (um)
+=====  ===================  ====  =====  ====================  ===========  ================
+West   pt_in                 148  M6     y 3.216 to 75.664     0.448        0.070 x 0.032
+West   DMRS input            131  M4     y 150.828 to 175.500  0.096        0.084 x 0.024
+East   pt_out                148  M6     y 3.216 to 75.664     0.448        0.070 x 0.032
+East   Equalizer port        152  M4     y 88.236 to 180.300   0.096        0.084 x 0.024
+North  Scan                   33  M5     x 4.044 to 126.540    0.096        0.024 x 0.084
+North  Clocks and resets       4  M5     x 47.628 to 128.556   2.448        0.024 x 0.084
+North  AXI4-Lite             106  M5     x 5.580 to 240.972    0.096        0.024 x 0.084
+=====  ===================  ====  =====  ====================  ===========  ================
+
+pt_out[i] leaves at the height of pt_in[i], as in the release. The clock and
+reset pins are placed as listed below.
+
+==========  =========  =====
+Pin         x (um)     Layer
+==========  =========  =====
+core_rst_n  47.628     M5
+cfg_rst_n   120.108    M5
+core_clk    122.556    M5
+cfg_clk     128.556    M5
+==========  =========  =====
+
+Supply pins
+-----------
+
+The supply pins are the derivative's M9 straps, 1.6 um wide, running from
+y = 2.151 to 189.009 um, as given in the table below.
+
+=====  ======  ==========================================
+Net    Straps  Left edge of each strap (um)
+=====  ======  ==========================================
+VSS    11      5.36 + 21.6 k, for k = 0 to 10
+VDD    11      8.56 + 21.6 k, for k = 0 to 10
+=====  ======  ==========================================
+
+The derivative's static IR drop and workload power at TT in R13's sign-off
+are given in the table below. R13 did not sign the derivative off, since
+its electrical check failed on one port buffer (*Release 1.4 wide
+derivative*, section *Port buffer*), so these figures are provisional.
+
+======================  ========  ======
+Figure                  Value     Source
+======================  ========  ======
+IR drop, VDD            1.38%     R13
+IR drop, VSS            1.28%     R13
+Whole block power       49.48 mW  R13
+Leakage, whole block    1.09 mW   R13
+======================  ========  ======
+
+Clocks
+------
+
+The derivative's clocks, frequencies and relations are the release's. Its
+insertion delay from each clock pin is given in the table below, in ps, as
+``scripts/integration_tables.tcl`` measures it on the derivative's final
+database of R13 with its final extraction, halfway between early and late
+arrival, one corner a session. The mean is over the registers, and the
+minimum and skew count the SRAM clock pins, which their branch puts about
+50 ps ahead by design.
+
+======  ===========================  =====  ===========================  =====  =====================
+Corner  core_clk min / mean / max    Skew   cfg_clk min / mean / max     Skew   Worst port register
+======  ===========================  =====  ===========================  =====  =====================
+SS      306.5 / 368.9 / 386.3        79.8   374.3 / 374.9 / 375.7        1.4    -14.8 (core_clk)
+TT      207.4 / 266.5 / 278.3        70.9   265.3 / 265.8 / 266.4        1.1    -7.5 (core_clk)
+FF      152.2 / 208.5 / 218.4        66.2   202.4 / 202.9 / 203.4        1.0    -6.4 (core_clk)
+======  ===========================  =====  ===========================  =====  =====================
+
+The mean insertion at SS is 42.3 ps longer than the release's, from a
+slower trunk (*Release 1.4 wide derivative*, section *Depth*), and cfg_clk
+lies within 10 ps of core_clk's mean at every corner. The timing models'
+clock tree arcs, rising at zero input slew, are given in the table below,
+in ps.
+
+======  =====================  =====================
+Corner  core_clk min / max     cfg_clk min / max
+======  =====================  =====================
+SS      278.34 / 374.95        360.59 / 371.49
+TT      189.52 / 271.10        256.30 / 263.57
+FF      140.12 / 213.86        196.39 / 201.51
+======  =====================  =====================
+
+Views
+-----
+
+``make OUTLINE=wide views`` builds the derivative's views, named and made as
+the release's (`Hand-off views`_), into ``build/lielupe_ce-wide/views``. The
+LEF abstract, the timing models, the SDC views and the spare map are kept in
+``views/lielupe_ce-wide``. The spare map lists 754 spare cells in 58
+clusters.
+
