@@ -874,9 +874,9 @@ in R13 found DR-72. The runs are recorded in
        over, and setup repair at the detailed placement stage then
        rebuffered the net and left the port on logic.
      - high
-     - The detailed placement stage gives a BUFx2 at the pin to every port
-       that met buffers alone after the port buffering and meets logic
-       after repair.
-     - Planned. The derivative's sign-off with b4bb57b. The stage mended
-       eq_req_addr[0] alone on the derivative and left the release's DEF
-       unchanged.
+     - Open. A BUFx2 at the pin of every port that meets logic after
+       repair (b4bb57b) mended eq_req_addr[0], but the derivative's tree
+       stage then found no SRAM branch within the feed rule (W6), so it
+       was taken back.
+     - Open. The derivative's sign-off after a fix that the tree stage
+       also meets.

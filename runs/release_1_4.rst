@@ -17,7 +17,7 @@ an outline of core aspect ratio 1.289, wider than tall, and leaves release
 section *Wide derivative*. The runs below made the figures of this record.
 Layouts of the derivative (W) ran ``make OUTLINE=wide`` with eight threads
 in the main build folder, from working trees. W1 and W2 ended at the tree
-stage, which stopped on missed targets.
+stage, which stopped on missed targets, and so did W6.
 
 =====  ============================================================  ====================================
 Run    What ran                                                      Result
@@ -37,6 +37,8 @@ B2     release with W5's flow, ``make final``                        final DEF c
 S1     ``signoff run --only slack,clocks`` on W5                     PASS, setup +29.1, hold +12.7 ps
 R13    ``make signoff SIGNOFF_RECORD=--record`` from a clean clone   see `Sign-off`_
        of 6bbe566 with an empty HOME
+W6     W5 with ports buffered again after repair at detailed         tree stage stopped: SRAM feed at
+       placement (b4bb57b)                                           1.86 of its load, taken back
 =====  ============================================================  ====================================
 
 W3 to W5 share the tree stage to the last digit and differ from the ECO
@@ -383,19 +385,27 @@ At the detailed placement stage eq_req_addr[0] met only rebuffer1040, a
 buffer that timing-driven global placement had put on its net, so the port
 buffering passed it over. Setup repair then rebuffered the net and left
 the port on a logic gate (_094831_), where the release's port keeps its
-input6431. The stage now lists the ports that meet buffers alone after the
-port buffering, and gives a BUFx2 at the pin to any of them that meets
-logic after repair (commit b4bb57b). On the release it mends no port and
-its detailed placement DEF is unchanged. On the derivative it mends
-eq_req_addr[0] alone.
+input6431. Commit b4bb57b made the stage list the ports that meet buffers alone
+after the port buffering, and give a BUFx2 at the pin to any of them that
+meets logic after repair. On the release it mended no port and left its
+detailed placement DEF unchanged. On the derivative (W6) it mended
+eq_req_addr[0] alone, and the tree builder then built another tree, whose
+depth 3 SRAM feed carried 1.86 times its load, and the tree stage stopped.
 
 ::
 
    place_detail: eq_req_addr[0] buffered again as port_buffer_0
    place_detail: 1 ports buffered again after repair
+   clock_tree: SRAM branch on clknet_2_0_0_core_clk, depth 3, 34.7 um from the gates, BUFx12f_ASAP7_75t_L and ICGx3_ASAP7_75t_L: 77.7 and 42.0 ps ahead of the mean at SS and FF, feed ratio 1.86
+   Error: cts.tcl, 159 cts: no SRAM branch keeps its SS offset in its window and its feed within 1.20 of its siblings' load
 
-The derivative has not been signed off after this fix, and R13's project
-checks on the derivative are not recorded here.
+Commit 6e90db7 took the repair back, so that ``make signoff`` again runs
+through all three sign-offs, and the port buffer failure stays open. A
+feed that sees the SRAM branch through a buffer of its own, or a tree
+built with the port buffer in place and its SRAM tap searched again, are
+the next steps. R13's project checks passed on the derivative too (8
+passed, 0 failed), and ``make signoff`` exited 2 on the derivative's
+failed sign-off.
 
 Open and unchecked
 ==================
@@ -403,8 +413,9 @@ Open and unchecked
 The items below failed, stayed open or went unchecked.
 
 * The derivative failed R13's electrical check on the port buffer of
-  eq_req_addr[0]. The fix of b4bb57b has not been through sign-off, so the
-  derivative is not signed off, and release 1.4 is not complete.
+  eq_req_addr[0]. The repair tried in W6 moved the tree out of its SRAM
+  feed rule and was taken back, so the derivative is not signed off, and
+  release 1.4 is not complete.
 
 * The placed cell target of release 1.1 (78,000) stays open in
   ``tb/pending`` for both outlines, at 81,490 and 81,401 cells.
@@ -424,7 +435,7 @@ The items below failed, stayed open or went unchecked.
 * The integration notes give the derivative's outline, pins, supply pins,
   IR drop, power and clock tables. Its port slack and timing model pin
   tables were not made.
-* W1 to W5 and B2 ran from working trees. R13's derivative DEF equals W5's
+* W1 to W6 and B2 ran from working trees. R13's derivative DEF equals W5's
   byte for byte.
 * Mutant 109 still counts as a survivor in the sign-off mutant check. The
   lane write cycle and the reset are proved (``make -C tests/solve
