@@ -190,6 +190,58 @@ dict for {class offset} [slow_class_offsets] {
 puts "eco: $moved register classes beyond $class_limit ps at SS on extracted wires"
 
 # -----------------------------------------------------------------------------
+# Port buffers on the routed design
+# -----------------------------------------------------------------------------
+# Setup repair before the tree can rebuffer a port's net and leave the port
+# on logic, which breaks the port buffer rule. Such a port gets a BUFx2 at
+# its pin here, after the tree, so that the tree stays as built and the
+# repair below places and routes the buffer.
+proc port_on_logic {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]}]
+}
+
+set block        [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || ![port_on_logic $bterm]} {
+    continue
+  }
+  set net    [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$port_buffers]
+  set inner  [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    set driver [$net getFirstOutput]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$bterm getName] met logic and is buffered again as port_buffer_$port_buffers"
+  incr port_buffers
+}
+puts "eco: $port_buffers ports buffered again"
+
+# -----------------------------------------------------------------------------
 # Repair where routed timing misses
 # -----------------------------------------------------------------------------
 # Repair runs where routed timing misses, hold lies under its margin, or a
@@ -200,7 +252,7 @@ set hold_slack  [sta::worst_slack_cmd min]
 set slew_faults [sta::max_slew_violation_count]
 set cap_faults  [sta::max_capacitance_violation_count]
 puts "eco: routed setup [sta::format_time $setup_slack 1] ps, hold [sta::format_time $hold_slack 1] ps, $slew_faults slew and $cap_faults capacitance faults"
-if {$setup_slack < $setup_margin * 1e-12 || $hold_slack < $eco_hold_margin * 1e-12 || $slew_faults > 0 || $cap_faults > 0} {
+if {$setup_slack < $setup_margin * 1e-12 || $hold_slack < $eco_hold_margin * 1e-12 || $slew_faults > 0 || $cap_faults > 0 || $port_buffers > 0} {
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   if {$setup_slack < $setup_margin * 1e-12} {
