@@ -874,9 +874,9 @@ in R13 found DR-72. The runs are recorded in
        over, and setup repair at the detailed placement stage then
        rebuffered the net and left the port on logic.
      - high
-     - Open. A BUFx2 at the pin of every port that meets logic after
-       repair (b4bb57b) mended eq_req_addr[0], but the derivative's tree
-       stage then found no SRAM branch within the feed rule (W6), so it
-       was taken back.
-     - Open. The derivative's sign-off after a fix that the tree stage
-       also meets.
+     - A BUFx2 at the pin of every port that meets logic, given at the
+       ECO stage after the tree. At detailed placement (b4bb57b, W6) it
+       moved the tree out of the SRAM feed rule and was taken back.
+     - Planned. The derivative's sign-off. W7 mended eq_req_addr[0]
+       alone, with its tree and clock report unchanged, and the release
+       kept its checksum.

@@ -861,5 +861,8 @@ Views
 the release's (`Hand-off views`_), into ``build/lielupe_ce-wide/views``. The
 LEF abstract, the timing models, the SDC views and the spare map are kept in
 ``views/lielupe_ce-wide``. The spare map lists 754 spare cells in 58
-clusters.
+clusters. The kept views are those of layout W7, whose ECO stage adds a
+port buffer at eq_req_addr[0] (*Release 1.4 wide derivative*, section
+*Port buffer*), while the tables of this section were measured on R13's
+database, which lacks it.
 

@@ -39,6 +39,8 @@ R13    ``make signoff SIGNOFF_RECORD=--record`` from a clean clone   see `Sign-o
        of 6bbe566 with an empty HOME
 W6     W5 with ports buffered again after repair at detailed         tree stage stopped: SRAM feed at
        placement (b4bb57b)                                           1.86 of its load, taken back
+W7     W5 with ports buffered again at the ECO stage                 no port on logic, clock report PASS,
+                                                                     not signed off
 =====  ============================================================  ====================================
 
 W3 to W5 share the tree stage to the last digit and differ from the ECO
@@ -399,11 +401,24 @@ depth 3 SRAM feed carried 1.86 times its load, and the tree stage stopped.
    clock_tree: SRAM branch on clknet_2_0_0_core_clk, depth 3, 34.7 um from the gates, BUFx12f_ASAP7_75t_L and ICGx3_ASAP7_75t_L: 77.7 and 42.0 ps ahead of the mean at SS and FF, feed ratio 1.86
    Error: cts.tcl, 159 cts: no SRAM branch keeps its SS offset in its window and its feed within 1.20 of its siblings' load
 
-Commit 6e90db7 took the repair back, so that ``make signoff`` again runs
-through all three sign-offs, and the port buffer failure stays open. A
-feed that sees the SRAM branch through a buffer of its own, or a tree
-built with the port buffer in place and its SRAM tap searched again, are
-the next steps. R13's project checks passed on the derivative too (8
+Commit 6e90db7 took the repair back. W7 makes it at the ECO stage
+instead, after the tree: a signal port that meets logic gets a BUFx2 at
+its pin, and the ECO stage's repair places and routes it. The tree stage
+of W7 equals R13's byte for byte, its ECO stage mended eq_req_addr[0]
+alone, no port of its final database meets logic, and its clock report
+passed at every corner with W5's figures. On the release the rule mends
+no port, and the release rebuilt with it kept release 1.3's DEF checksum.
+
+::
+
+   eco: eq_req_addr[0] met logic and is buffered again as port_buffer_0
+   eco: 1 ports buffered again
+   eco: repaired setup 46.4 ps, hold 14.1 ps, 0 slew and 0 capacitance faults
+   stage final: setup wns 25.054 tns 0.000
+   stage final: hold wns 14.100
+
+W7 has not been through sign-off, so the port buffer failure stays open
+until the derivative's next sign-off. R13's project checks passed on the derivative too (8
 passed, 0 failed), and ``make signoff`` exited 2 on the derivative's
 failed sign-off.
 
@@ -413,9 +428,10 @@ Open and unchecked
 The items below failed, stayed open or went unchecked.
 
 * The derivative failed R13's electrical check on the port buffer of
-  eq_req_addr[0]. The repair tried in W6 moved the tree out of its SRAM
-  feed rule and was taken back, so the derivative is not signed off, and
-  release 1.4 is not complete.
+  eq_req_addr[0]. The repair at the ECO stage (W7) has been checked at
+  layout only, so the derivative is not signed off, and release 1.4 is
+  not complete. The derivative's views in ``views/lielupe_ce-wide`` are
+  W7's.
 
 * The placed cell target of release 1.1 (78,000) stays open in
   ``tb/pending`` for both outlines, at 81,490 and 81,401 cells.
@@ -435,7 +451,7 @@ The items below failed, stayed open or went unchecked.
 * The integration notes give the derivative's outline, pins, supply pins,
   IR drop, power and clock tables. Its port slack and timing model pin
   tables were not made.
-* W1 to W6 and B2 ran from working trees. R13's derivative DEF equals W5's
+* W1 to W7 and B2 ran from working trees. R13's derivative DEF equals W5's
   byte for byte.
 * Mutant 109 still counts as a survivor in the sign-off mutant check. The
   lane write cycle and the reset are proved (``make -C tests/solve

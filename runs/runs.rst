@@ -65,6 +65,7 @@ B2     release with W5's flow        GDS           25.2       0      14.1       
 S1     W5, slack and clocks          sign-off      29.1       0      12.7        n/a       n/a    n/a
 R13    clean checkout of 6bbe566     sign-off      29.1       0      12.7        0         0      13,586 um²
 W6     port buffered again           tree stage    stopped    n/a    n/a         n/a       n/a    n/a
+W7     port buffer at the ECO stage  GDS           25.1       0      14.1        n/a       n/a    n/a
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -103,7 +104,8 @@ B1's and B2's final DEFs equal R12's byte for byte. R13 signed off the
 release (30 checks) and the ECO variant with R12's figures, and its row
 gives the derivative's figures. The derivative failed R13's electrical
 check on one port buffer. W6 tried a repair of that port, whose tree stage
-stopped on the SRAM feed rule, and the repair was taken back.
+stopped on the SRAM feed rule, and the repair was taken back. W7 makes the
+repair at the ECO stage and has not been signed off.
 
 Records
 =======
