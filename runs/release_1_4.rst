@@ -39,13 +39,17 @@ R13    ``make signoff SIGNOFF_RECORD=--record`` from a clean clone   see `Sign-o
        of 6bbe566 with an empty HOME
 W6     W5 with ports buffered again after repair at detailed         tree stage stopped: SRAM feed at
        placement (b4bb57b)                                           1.86 of its load, taken back
-W7     W5 with ports buffered again at the ECO stage                 no port on logic, clock report PASS,
-                                                                     not signed off
+W7     W5 with ports buffered again at the ECO stage                 no port on logic, clock report PASS
+R14    ``make signoff SIGNOFF_RECORD=--record`` from a clean clone   three SIGNOFF PASS, see `Sign-off`_
+       of de2c1aa with an empty HOME
 =====  ============================================================  ====================================
 
-W3 to W5 share the tree stage to the last digit and differ from the ECO
-stage on. The flow's figures are those of W5, whose flow is that of
-commit 36abd90. Clock report figures are final extractions read one corner
+W3 to W5, W7 and R14 share the tree stage to the last digit and differ
+from the ECO stage on. R14's derivative DEF equals W7's byte for byte, and
+W7 differs from W5 only by the port buffer that its ECO stage gives
+eq_req_addr[0] (`Port buffer`_). Figures of the tree stage and the clock
+report are W5's, which W7 and R14 repeat. Figures that the port buffer can
+move (timing, cells, Vt, power and the layout picture) are R14's. Clock report figures are final extractions read one corner
 a session, with each latency halfway between its early and late arrival.
 
 Release 1.3 unchanged
@@ -103,7 +107,7 @@ utilization of the final DEF       54.4%                     55.2%
 =================================  ========================  ==========================
 
 The placed design lies as drawn below (``scripts/layout_picture.py`` on
-W5's final DEF at 700 pixels).
+R14's final DEF of the derivative at 700 pixels).
 
 .. image:: wide_layout_final.png
 
@@ -162,7 +166,8 @@ Classes and corners
 -------------------
 
 The clock report of W5 gives each class against core_clk's register mean,
-in ps, as listed below. Gated groups within 5 ps at every corner are left
+in ps, as listed below. R14's clock report on the derivative printed the
+same classes, insertion, port register, cfg_clk and SRAM lines. Gated groups within 5 ps at every corner are left
 out of the table.
 
 ===============================================================  =====  ======  ======  ======
@@ -197,7 +202,7 @@ cfg_clk against the mean, SS / TT / FF    -0.1 / -9.5 / -16.0       +6.0 / -0.7 
 SRAM clock ahead, SS / FF                 64.2 / 53.9               54.6 / 47.9
 ========================================  ========================  ========================
 
-S1's clocks check found the worst core_clk port register 14.2, 7.1 and
+S1's clocks check, and R14's with the same lines, found the worst core_clk port register 14.2, 7.1 and
 6.6 ps from the mean at SS, TT and FF, and cfg_clk's mean 3.3 ps late at
 SS, 2.6 ps early at TT and 7.3 ps early at FF against core_clk's, all
 within the targets. The worst at SS is a pass-through stage 1 register,
@@ -250,39 +255,50 @@ The trunk is common to every register, so larger trunk buffers would
 shorten the insertion without moving one register against another. That
 was not tried in this release.
 
+The tree is drawn by level below (``scripts/clock_tree_picture.py`` on
+R14's final DEF of the derivative at 900 pixels, byte for byte the drawing
+of W5's). The script counts 2,043 clock cells in 11
+levels, with the SRAM branch of 9 cells on level 4.
+
+.. image:: wide_clock_tree.png
+
 Port timing and correlation
 ===========================
 
-``make OUTLINE=wide flow-slack`` timed W5 one mode and one corner a
-session, and ``scripts/slack_table.py`` set its figures beside S1's
-reports, as given below in ps. The flow's hold at FF on the pass-through
-inputs lies 1.1 ps above sign-off's, within the 3 ps target.
+``make OUTLINE=wide flow-slack`` timed R14's derivative one mode and one
+corner a session, and ``scripts/slack_table.py`` set its figures beside
+R14's sign-off reports, as given below in ps. The flow's hold at FF on the
+pass-through inputs lies 1.1 ps above sign-off's, within the 3 ps target.
 
 =====  ======  ==================  ========  ========  =====  ========================================
 Mode   Corner  Check               Flow      Sign-off  Gap    Sign-off's worst path
 =====  ======  ==================  ========  ========  =====  ========================================
-func   SS      setup                 +25.1     +29.1    +4.0  u_solve_engine.u_regfile.lane_read_data[20] to u_solve_engine.g_lane[0].u_lane.high_ii[26]
-func   SS      hold                  +33.2     +32.3    -0.9  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
-func   TT      setup                +188.1    +189.2    +1.1  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[2]
-func   TT      hold                  +20.2     +19.0    -1.2  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
-func   FF      setup                +259.5    +260.2    +0.7  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[2]
+func   SS      setup                 +25.1     +29.9    +4.8  u_front_end.u_cov_unit.pass_port_mask[1] to u_front_end.u_cov_unit.residual_q[152]
+func   SS      hold                  +34.4     +32.3    -2.1  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
+func   TT      setup                +188.0    +189.1    +1.1  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[2]
+func   TT      hold                  +20.2     +19.1    -1.1  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
+func   FF      setup                +259.4    +260.1    +0.7  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[3]
 func   FF      hold                  +14.1     +12.7    -1.4  u_weight_sram[3].u_sram.addr_q[2] to u_weight_sram[2].u_sram.wdata_q[104]
 func   FF      pass-through hold     +14.2     +13.1    -1.1  pt_in[70] to u_pass_through.stage1[70]
-shift  SS      setup               +5490.8   +5494.4    +3.6  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[4]
-shift  SS      hold                  +33.2     +32.3    -0.9  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
-shift  TT      setup               +5631.1   +5632.2    +1.1  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[2]
-shift  TT      hold                  +20.2     +19.0    -1.2  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
-shift  FF      setup               +5702.5   +5703.2    +0.7  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[2]
+shift  SS      setup               +5490.9   +5494.2    +3.3  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[4]
+shift  SS      hold                  +34.4     +32.3    -2.1  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
+shift  TT      setup               +5631.0   +5632.1    +1.1  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[2]
+shift  TT      hold                  +20.2     +19.1    -1.1  eq_req_addr[2] to u_weight_sram[3].u_sram.addr_q[2]
+shift  FF      setup               +5702.4   +5703.1    +0.7  eq_req_addr[5] to u_weight_sram[0].u_sram.addr_q[3]
 shift  FF      hold                  +14.1     +12.7    -1.4  u_weight_sram[3].u_sram.addr_q[2] to u_weight_sram[2].u_sram.wdata_q[104]
 =====  ======  ==================  ========  ========  =====  ========================================
 
-The worst setup path at SS runs from the register file's read data into
-a lane's multiplier.
+The worst setup path at SS runs inside the covariance unit in R14 (+29.9
+ps). In S1 on W5 it ran from the register file's read data into a lane's
+multiplier (+29.1 ps). The two layouts differ only from the ECO stage on,
+whose repair and routing took in the port buffer. The flow's setup at SS
+is +25.1 ps in both.
 
 Hold buffers
 ============
 
-The hold classes before each repair of W5 and L21 are below. The
+The hold classes before each repair of W5 and L21 are below, and R14's
+derivative printed W5's lines at both stages. The
 derivative's SRAM clock comes 6.3 ps less ahead of the mean at FF at the
 tree stage, which leaves 106 SRAM inputs under the 14 ps margin there
 (worst +7.1 ps) where the release has none.
@@ -305,10 +321,10 @@ Cells and power
 ===============
 
 ``scripts/power_breakdown.py`` counted the final netlists by class, as
-given in the table below.
+given in the table below. The derivative's column is R14's.
 
 ================================  ========  ========
-Class                                  L21        W5
+Class                                  L21       R14
 ================================  ========  ========
 flip-flops                          18,200    18,200
 flop-output inverters                6,266     6,097
@@ -318,67 +334,84 @@ hold buffers                         1,593     1,622
 port buffers                           697       696
 scan enable buffers                    514       498
 repair buffers and inverters         4,254     4,350
-other buffers                            3         2
+other buffers                            3         3
 other inverters                      6,576     6,684
 other logic                         41,101    41,101
 tie cells                               82        82
 spare cells                            858       754
-Standard cells without spares       81,490    81,401
+Standard cells without spares       81,490    81,402
 ================================  ========  ========
 
-The derivative holds 81,401 cells without spares, under the held 81,900.
-Vt recovery worked on every placed instance of W5, taps included, and the
-project's Vt report of the final DEF counts standard cells alone, as
-below. SLVT is 4.2% and RVT 78.4% of cells, against 3.3% and 78.3% in the
+The derivative holds 81,402 cells without spares, under the held 81,900.
+The one cell more than W5's 81,401 is port_buffer_0, the ECO stage's buffer
+at eq_req_addr[0], which the script counts with the other buffers since
+only the port buffering's own names count as port buffers.
+Vt recovery worked on every placed instance, taps included, and the
+project's Vt report of R14's final DEF counts standard cells alone, as
+below. SLVT is 4.2% and RVT 78.3% of cells, against 3.3% and 78.3% in the
 release.
 
 ::
 
-   vt_recovery: before cells 88389, RVT 65413 (74.0%), LVT 13646 (15.4%), SLVT 9330 (10.6%)
-   vt_recovery: after cells 88389, RVT 70414 (79.7%), LVT 14561 (16.5%), SLVT 3414 (3.9%)
+   vt_recovery: before cells 88390, RVT 65424 (74.0%), LVT 13636 (15.4%), SLVT 9330 (10.6%)
+   vt_recovery: after cells 88390, RVT 70553 (79.8%), LVT 14423 (16.3%), SLVT 3414 (3.9%)
    vt_report: SLVT    3414    4.2%
-   vt_report: LVT    14343   17.5%
-   vt_report: RVT    64398   78.4%
-   vt_report: TT leakage 54.66 uW in cells, 1031.20 uW in macros, 1085.86 uW in all
+   vt_report: LVT    14423   17.6%
+   vt_report: RVT    64319   78.3%
+   vt_report: TT leakage 54.67 uW in cells, 1031.20 uW in macros, 1085.87 uW in all
 
 Sign-off
 ========
 
-R13 is ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of
-6bbe566 with an empty home folder, started once S1 had passed. It rebuilt
-the release with release 1.3's checksums, then the ECO variant and the
-derivative, and signed the three off one after the other.
+R14 is ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of
+de2c1aa with an empty home folder. It rebuilt the release and compared it
+with release 1.3's checksums, built the ECO variant and the derivative,
+signed the three off one after the other and ran the project checks of
+both outlines. It took 3 h 15 min and make exited 0.
 
 ::
 
    release-checksum: build/lielupe_ce/final/lielupe_ce.def and its GDS are those of release 1.3
    SIGNOFF PASS lielupe_ce: 30 passed; not applicable: antenna, levels, faults, record
    SIGNOFF PASS lielupe_ce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lielupe_ce-wide: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  electrical   13 of 13 items passed, 1422 s
+   project-checks: 13 passed, 0 failed
+   project-checks: 8 passed, 0 failed
+
+The release and the ECO variant passed with R12's figures, and
+``runs/signoff.csv`` changed only in the derivative's rows. The release's
+13 project checks passed, its checksum check among them. The derivative's
+final DEF equals W7's byte for byte, and its rebuilt check found its views
+equal to those kept in ``views/lielupe_ce-wide``. Its frozen check held
+its ports to release 1.0's, and its electrical check found no port on
+logic. Its 8 project checks passed (floorplan, scan shift, reset unknowns,
+pass-through latency, Vt, outline, clock report and spares).
+
+The derivative's sign-off figures of R14 are given below beside R13's.
+
+==================================  ==================  ==================
+Figure                              R14, derivative     R13, derivative
+==================================  ==================  ==================
+verdict                             SIGNOFF PASS        SIGNOFF FAIL
+setup, SS func                      +29.9 ps            +29.1 ps
+hold, FF func                       +12.7 ps            +12.7 ps
+worst port register SS / TT / FF    14.2 / 7.1 / 6.6    14.2 / 7.1 / 6.6
+static IR drop, VDD and VSS         1.38%, 1.28%        1.38%, 1.28%
+workload power at TT                49.48 mW            49.48 mW
+leakage                             1.09 mW             1.09 mW
+die area                            46,854 um2          46,854 um2
+==================================  ==================  ==================
+
+R13, from a clean clone of 6bbe566, had passed the release and the ECO
+variant with the same figures and failed the derivative on one port, as
+below. Its DEF of the derivative was W5's.
+
+::
+
    SIGNOFF FAIL lielupe_ce-wide (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record
    FAIL  electrical   12 of 13 items passed, 1344 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: eq_req_addr[0]
-   project-checks: 13 passed, 0 failed
-
-The release and the ECO variant passed with R12's figures, and the
-release's 13 project checks passed, its checksum check among them. The
-derivative's DEF equals W5's byte for byte and its views equal those kept
-in ``views/lielupe_ce-wide``. Its rebuilt, frozen (ports against release
-1.0), slack, clocks, ir and power checks passed, and it failed the
-electrical check on one port.
-
-The derivative's sign-off figures of R13 are given below.
-
-==================================  ==================
-Figure                              R13, derivative
-==================================  ==================
-setup, SS func                      +29.1 ps
-hold, FF func                       +12.7 ps
-worst port register SS / TT / FF    14.2 / 7.1 / 6.6 ps
-static IR drop, VDD and VSS         1.38%, 1.28%
-workload power at TT                49.48 mW
-leakage                             1.09 mW
-die area                            46,854 um2
-==================================  ==================
 
 Port buffer
 -----------
@@ -417,24 +450,17 @@ no port, and the release rebuilt with it kept release 1.3's DEF checksum.
    stage final: setup wns 25.054 tns 0.000
    stage final: hold wns 14.100
 
-W7 has not been through sign-off, so the port buffer failure stays open
-until the derivative's next sign-off. R13's project checks passed on the derivative too (8
-passed, 0 failed), and ``make signoff`` exited 2 on the derivative's
-failed sign-off.
+R14 repeated these lines on the derivative and printed ``eco: 0 ports
+buffered again`` on the release. Its electrical check then passed on the
+derivative (`Sign-off`_).
 
 Open and unchecked
 ==================
 
 The items below failed, stayed open or went unchecked.
 
-* The derivative failed R13's electrical check on the port buffer of
-  eq_req_addr[0]. The repair at the ECO stage (W7) has been checked at
-  layout only, so the derivative is not signed off, and release 1.4 is
-  not complete. The derivative's views in ``views/lielupe_ce-wide`` are
-  W7's.
-
 * The placed cell target of release 1.1 (78,000) stays open in
-  ``tb/pending`` for both outlines, at 81,490 and 81,401 cells.
+  ``tb/pending`` for both outlines, at 81,490 and 81,402 cells.
 * Release 1.3's cfg_clk stays 16.0 ps early at FF, as its layout is held
   unchanged. Only the derivative matches cfg_clk at FF.
 * The derivative's worst port register at SS lies 14.2 ps from the mean by
@@ -448,11 +474,13 @@ The items below failed, stayed open or went unchecked.
   derivative's channel range of 18.28 to 20.28 um, so the channel rule was
   seen to fail only with the release's settings.
 * No ECO variant of the derivative was built or signed off.
-* The integration notes give the derivative's outline, pins, supply pins,
-  IR drop, power and clock tables. Its port slack and timing model pin
-  tables were not made.
-* W1 to W7 and B2 ran from working trees. R13's derivative DEF equals W5's
-  byte for byte.
+* W1 to W7 and B2 ran from working trees. R13's derivative DEF equals
+  W5's byte for byte, and R14's equals W7's.
+* The port buffer rule at the ECO stage was seen to act on the derivative
+  alone. No bad case of a port left on logic was built for it, and the
+  sign-off electrical check is what failed on one in R13.
+* The tree levels were read by ``scripts/clock_levels.tcl`` on W5 and not
+  again on R14, whose tree stage is W5's.
 * Mutant 109 still counts as a survivor in the sign-off mutant check. The
   lane write cycle and the reset are proved (``make -C tests/solve
   writes``), and the steps left to reading the RTL are listed in the test

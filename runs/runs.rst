@@ -66,6 +66,7 @@ S1     W5, slack and clocks          sign-off      29.1       0      12.7       
 R13    clean checkout of 6bbe566     sign-off      29.1       0      12.7        0         0      13,586 um²
 W6     port buffered again           tree stage    stopped    n/a    n/a         n/a       n/a    n/a
 W7     port buffer at the ECO stage  GDS           25.1       0      14.1        n/a       n/a    n/a
+R14    clean checkout of de2c1aa     sign-off      29.9       0      12.7        0         0      13,587 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -96,7 +97,7 @@ slack and clocks checks alone (``--only slack,clocks``), which gave setup
 trees between a7d30c5 and 7d58a4b, and L21 from the working tree whose
 layout files 7d58a4b committed. L21's final DEF equals R12's byte for byte,
 and L20 and L21 differ only in the cfg_clk trim.
-B1, B2, the derivative's layouts W1 to W5, S1 and R13 are recorded in
+B1, B2, the derivative's layouts W1 to W7, S1, R13 and R14 are recorded in
 *Release 1.4 wide derivative*. W1 and W2 stopped at the tree stage on
 missed tree targets. W1 to W5 and B2 ran from working trees between
 26958ac and 36abd90, and W5's and B2's layout files are those of 36abd90.
@@ -105,7 +106,9 @@ release (30 checks) and the ECO variant with R12's figures, and its row
 gives the derivative's figures. The derivative failed R13's electrical
 check on one port buffer. W6 tried a repair of that port, whose tree stage
 stopped on the SRAM feed rule, and the repair was taken back. W7 makes the
-repair at the ECO stage and has not been signed off.
+repair at the ECO stage. R14 signed off the release, the ECO variant and
+the derivative, whose final DEF equals W7's byte for byte, and its row
+gives the derivative's figures.
 
 Records
 =======
@@ -136,4 +139,4 @@ decided something.
   flow's margins and their cost, and R12).
 - *Release 1.4 wide derivative* (release 1.3's checksums, the derivative's
   floorplan, tree by class and corner, depth, correlation, hold buffers,
-  cells by class, and R13).
+  cells by class, R13 and R14).
