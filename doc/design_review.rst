@@ -808,14 +808,16 @@ in R13 found DR-72. The runs are recorded in
      - The derivative's views keep the cell's file names in a folder of
        their own, views/lielupe_ce-wide/, which the release's patterns do
        not reach.
-     - Planned. The rebuilt checks of both sign-off runs.
+     - Run. R14's rebuilt checks passed for the release (its views in
+       views/) and for the derivative (views/lielupe_ce-wide/).
    * - DR-65
      - Sign-off runs side by side outgrew the machine's 47 GB in R9, and the
        kernel stopped the second.
      - medium
      - make signoff runs the release's, the ECO variant's and the
        derivative's sign-off one after the other.
-     - Planned. The whole make signoff of release 1.4.
+     - Run. R14 ran the three sign-offs in sequence to the end, each
+       SIGNOFF PASS.
    * - DR-66
      - The release was to stay byte-identical, with no DEF of it kept to
        compare against.
@@ -877,6 +879,6 @@ in R13 found DR-72. The runs are recorded in
      - A BUFx2 at the pin of every port that meets logic, given at the
        ECO stage after the tree. At detailed placement (b4bb57b, W6) it
        moved the tree out of the SRAM feed rule and was taken back.
-     - Planned. The derivative's sign-off. W7 mended eq_req_addr[0]
-       alone, with its tree and clock report unchanged, and the release
-       kept its checksum.
+     - Run. R14's electrical check of the derivative (0 ports on logic),
+       after R13's had failed on eq_req_addr[0]. The release kept its
+       checksum. No project bad case plants a port on logic.

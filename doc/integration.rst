@@ -748,15 +748,15 @@ The derivative is the release's synthesized netlist in an outline wider
 than tall, for a short slot along the chip's west to east data path. Its
 cell is also named ``lielupe_ce``, and its views lie in
 ``views/lielupe_ce-wide``. The outline is given in the table below, from
-the derivative's final database of R13.
+the derivative's final database of R14.
 
 =================  ==========================  ==============
 Item               Value                       Source
 =================  ==========================  ==============
-Die                245.106 x 191.16 um         R13
-Core               240.786 x 186.84 um         R13
-Core offset        2.16 um on every side       R13
-Aspect ratio       1.289, width over height    R13
+Die                245.106 x 191.16 um         R14
+Core               240.786 x 186.84 um         R14
+Core offset        2.16 um on every side       R14
+Aspect ratio       1.289, width over height    R14
 =================  ==========================  ==============
 
 The eight SRAMs stand in one row along the south edge, in the release's
@@ -807,18 +807,16 @@ VSS    11      5.36 + 21.6 k, for k = 0 to 10
 VDD    11      8.56 + 21.6 k, for k = 0 to 10
 =====  ======  ==========================================
 
-The derivative's static IR drop and workload power at TT in R13's sign-off
-are given in the table below. R13 did not sign the derivative off, since
-its electrical check failed on one port buffer (*Release 1.4 wide
-derivative*, section *Port buffer*), so these figures are provisional.
+The derivative's static IR drop and workload power at TT in R14's sign-off
+are given in the table below.
 
 ======================  ========  ======
 Figure                  Value     Source
 ======================  ========  ======
-IR drop, VDD            1.38%     R13
-IR drop, VSS            1.28%     R13
-Whole block power       49.48 mW  R13
-Leakage, whole block    1.09 mW   R13
+IR drop, VDD            1.38%     R14
+IR drop, VSS            1.28%     R14
+Whole block power       49.48 mW  R14
+Leakage, whole block    1.09 mW   R14
 ======================  ========  ======
 
 Clocks
@@ -827,7 +825,7 @@ Clocks
 The derivative's clocks, frequencies and relations are the release's. Its
 insertion delay from each clock pin is given in the table below, in ps, as
 ``scripts/integration_tables.tcl`` measures it on the derivative's final
-database of R13 with its final extraction, halfway between early and late
+database of R14 with its final extraction, halfway between early and late
 arrival, one corner a session. The mean is over the registers, and the
 minimum and skew count the SRAM clock pins, which their branch puts about
 50 ps ahead by design.
@@ -854,6 +852,63 @@ TT      189.52 / 271.10        256.30 / 263.57
 FF      140.12 / 213.86        196.39 / 201.51
 ======  =====================  =====================
 
+Derivative's port timing
+------------------------
+
+The derivative's ports have the release's budgets (`Budgets`_). Its worst
+slack of each interface against them, in func mode, is given in the table
+below in ps, measured as for the release (`Measured against the budgets`_).
+The first figure of each pair is OpenSTA's on R14's final DEF with its
+final extraction, the second the router's own timer on R14's final
+database.
+
+==================  ===============  ===============  =============
+Interface           Setup, SS        Hold, FF         Source
+==================  ===============  ===============  =============
+DMRS input          128.0 / 128.0    15.5 / 13.3      R14
+dmrs_ready          267.6 / 233.0    121.7 / 108.8    R14
+pt_in               212.4 / 212.5    15.5 / 13.3      R14
+pt_out              121.8 / 82.0     63.8 / 43.4      R14
+Equalizer inputs    51.2 / 49.1      15.7 / 13.4      R14
+Equalizer outputs   171.9 / 132.1    57.6 / 37.2      R14
+AXI4-Lite inputs    535.6 / 535.3    14.8 / 14.6      R14
+AXI4-Lite outputs   681.1 / 673.6    54.6 / 50.4      R14
+scan_in             80.1 / 80.3      16.5 / 14.4      R14
+scan_out            107.5 / 67.7     54.1 / 27.9      R14
+Resets              952.9 / 952.9    not timed        R14
+==================  ===============  ===============  =============
+
+As in the release, the router's timer reads the outputs lower, by up to
+39.8 ps at setup and 26.2 ps at hold. The inputs differ by up to 2.1 ps at
+setup and 2.3 ps at hold.
+
+The worst figure of each interface at the derivative's pins, from R14's
+func models and read as for the release (`At the pins, from the timing
+models`_), is given in the table below in ps.
+
+==================  ===============  ===============  ===============  ===============
+Interface           Figure           SS               TT               FF
+==================  ===============  ===============  ===============  ===============
+DMRS input          setup / hold     64.9 / 265.2     20.6 / 199.1     -4.7 / 163.1
+pt_in               setup / hold     -137.6 / 284.7   -119.1 / 210.5   -100.0 / 172.3
+Equalizer inputs    setup / hold     95.4 / 278.4     61.2 / 206.6     49.7 / 163.4
+AXI4-Lite inputs    setup / hold     -49.8 / 296.2    -49.4 / 215.0    -45.0 / 166.4
+scan_in             setup / hold     13.9 / 288.5     -7.4 / 205.9     -20.3 / 162.4
+dmrs_ready          clock-to-output  591.9 - 682.2    416.1 - 476.9    315.4 - 361.2
+pt_out              clock-to-output  469.3 - 727.6    334.6 - 503.4    257.6 - 380.1
+Equalizer outputs   clock-to-output  457.4 - 727.7    326.4 - 500.1    251.4 - 370.9
+AXI4-Lite outputs   clock-to-output  473.3 - 592.2    331.1 - 408.9    249.4 - 304.0
+scan_out            clock-to-output  457.9 - 744.1    324.4 - 518.2    247.9 - 390.6
+==================  ===============  ===============  ===============  ===============
+
+R14's shift model at SS gives the same figures as its func model at SS.
+Against the full final DEF under the same constraints
+(`Using the timing models`_), the models' largest gap is 2.6 ps at SS, on
+the equalizer inputs' setup, and 0.5 ps at FF, on the latest scan_out, both
+on the pessimistic side. The largest gap on the optimistic side is 0.2 ps at
+SS and 0.0 ps at FF. A BUFx2 on the clock port makes the latest output
+24.5 ps later at SS and 10.5 ps later at FF.
+
 Views
 -----
 
@@ -861,8 +916,6 @@ Views
 the release's (`Hand-off views`_), into ``build/lielupe_ce-wide/views``. The
 LEF abstract, the timing models, the SDC views and the spare map are kept in
 ``views/lielupe_ce-wide``. The spare map lists 754 spare cells in 58
-clusters. The kept views are those of layout W7, whose ECO stage adds a
-port buffer at eq_req_addr[0] (*Release 1.4 wide derivative*, section
-*Port buffer*), while the tables of this section were measured on R13's
-database, which lacks it.
+clusters. The kept views are those of layout W7, which R14's rebuilt check
+found equal to its own, and R14's final DEF equals W7's.
 
