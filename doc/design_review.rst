@@ -1054,7 +1054,8 @@ The layouts are recorded in *Release 1.5 wide derivative*.
        its ECO variant alone with signoff run, each into a folder of its
        own, and the whole recorded make signoff starts at the beginning
        of the next.
-     - Planned. The whole run is the release 1.5 run.
+     - Run. R15, the whole recorded make signoff from a clean checkout of
+       bef71e2 with both ECO variants, took 4 h 20 min and passed.
    * - DR-86
      - core_clk keeps its place while the moved pins must clear the
        straps, and the plan said nothing of whether core_clk does.

@@ -11,18 +11,19 @@ Lielupe-CE releases
 Release 1.5
 ===========
 
-Release 1.5 revises the wide derivative ``lielupe_ce-wide`` and adds its
-metal-only ECO variant ``lielupe_ce-wide-eco``, beside an unchanged release
-1.3. Its design work ends at commit f1cbcab, whose derivative is layout W14.
-In this job the derivative and its ECO variant were signed off alone, with
-``signoff run --record`` into folders of their own: S4 ended SIGNOFF PASS
-for the derivative (30 checks) and S3 for its ECO variant (29 checks),
-after S2, the derivative's run without ``--record``, had failed only the
-record check on the wire length that R14 recorded. The whole recorded
-``make signoff`` from a clean checkout, which also rebuilds and signs off
-the release and its ECO variant and compares the release with release
-1.3's checksums, has not yet been run, and release 1.5 is not released
-until it passes. The job is recorded in *Release 1.5 wide derivative*.
+Release 1.5 is commit bef71e2. It revises the wide derivative
+``lielupe_ce-wide`` and adds its metal-only ECO variant
+``lielupe_ce-wide-eco``, beside an unchanged release 1.3. Sign-off run R15
+is ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of that
+commit with an empty home folder. It ended SIGNOFF PASS for the release (30
+checks), whose final DEF and GDS have release 1.3's checksums, for its ECO
+variant (29 checks), for the derivative (30 checks) and for the
+derivative's ECO variant (29 checks). The project checks ended with 14
+passed and 0 failed on the release and 13 passed and 0 failed on the
+derivative. The derivative's final DEF equals that of layout W14, which
+S3 and S4 had signed off alone before. The commits after bef71e2 that
+record R15 change documents only. The job is recorded in *Release 1.5
+wide derivative*.
 
 Changes
 -------
@@ -57,9 +58,8 @@ and its rebuilt final DEF kept release 1.3's checksum (B3).
 Open items of 1.5
 -----------------
 
-The whole recorded ``make signoff`` of release 1.5 is open. The other
-items are listed in *Release 1.5 wide derivative*, section *Open and
-unchecked*.
+The items left open are listed in *Release 1.5 wide derivative*, section
+*Open and unchecked*.
 
 Release 1.4
 ===========

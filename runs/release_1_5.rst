@@ -52,13 +52,16 @@ E14    ``make OUTLINE=wide metal-eco`` and its checks on W14         see `ECO va
 S2     ``signoff run`` of the derivative on W14                      all checks but the record passed
 S3     ``signoff run --record`` of the derivative's ECO variant      see `Sign-off`_
 S4     ``signoff run --record`` of the derivative on W14             see `Sign-off`_
+R15    ``make signoff SIGNOFF_RECORD=--record``, clean checkout of   four SIGNOFF PASS, 14 and 13 project
+       bef71e2                                                       checks passed (`Sign-off`_)
 =====  ============================================================  ====================================
 
 T6 and T7 ran the tree stage script alone with four threads on W11's
-detailed placement, in folders of their own. The whole recorded
-``make signoff`` of release 1.5, which builds and signs off the release,
-its ECO variant, the derivative and the derivative's ECO variant one
-after the other, was not run in this job (`Open and unchecked`_).
+detailed placement, in folders of their own. R15 is the whole recorded
+``make signoff`` of release 1.5, run from a clean clone of bef71e2 with an
+empty HOME. It built and signed off the release, its ECO variant, the
+derivative and the derivative's ECO variant one after the other, and ran
+the project checks of both outlines.
 
 Release 1.3 unchanged
 =====================
@@ -81,7 +84,9 @@ The release's ECO variant, rebuilt in a build folder of its own with the
 ECO stage's per-outline folders and before the flow changes above, kept its
 DEF, netlist, parasitics and database byte for byte, and its four bad
 patches were refused as before. Its GDS differs in bytes and not in size,
-and whether only its date stamps differ was not checked.
+and whether only its date stamps differ was not checked against R14's.
+R15's ECO GDS and that rebuild's have the same ``scripts/gds_digest.py``
+digest, which reads the date stamps as zeros, and differ in 1,482 bytes.
 
 Pins
 ====
@@ -504,8 +509,51 @@ wire length                         734,175 um          734,194 um          711,
 die area                            46,854 um2          46,854 um2          46,854 um2
 ==================================  ==================  ==================  ==================
 
-The derivative's 13 project checks passed on W14 (``make OUTLINE=wide
-project-checks``): the floorplan and pin plan check, scan shift, reset
+R15 then ran ``make signoff SIGNOFF_RECORD=--record`` from a clean clone
+of bef71e2 with an empty HOME. It began at 23:13 and ended with exit 0
+after 4 h 20 min, 13 min over the plan's estimate. Each of the four
+sign-offs passed, and the release's rebuilt final DEF and GDS kept
+release 1.3's checksums.
+
+::
+
+   release-checksum: build/lielupe_ce/final/lielupe_ce.def and its GDS are those of release 1.3
+   SIGNOFF PASS lielupe_ce: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS lielupe_ce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lielupe_ce-wide: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS lielupe_ce-wide-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   project-checks: 14 passed, 0 failed
+   project-checks: 13 passed, 0 failed
+
+R15's derivative final DEF equals W14's byte for byte, and each of the
+15 figures that ``runs/signoff.csv`` records for each of the four levels
+equals the committed row, so the recorded file came out unchanged. The
+release's and its ECO variant's figures equal R14's (setup +30.2 ps at SS,
+hold +11.8 ps at FF, 49.45 mW, IR drop 1.44%), and the derivative's and
+its variant's equal S4's and S3's. Both ECO variants' frozen checks passed
+with no cell added, removed, resized or moved, and with 15 nets rerouted in
+the release's variant and 13 in the derivative's. The table below gives
+the project checks that R15 ran on each outline. The two outlines share
+one synthesis netlist, and only the derivative has a pin plan.
+
+==================================  ==================  ==================
+Project check                       Release             Derivative
+==================================  ==================  ==================
+release-checksum                    passed              not run
+floorplan and pin plan              not run             passed
+reset unknowns, synthesis netlist   0 unknown           not run
+scan shift, final netlist           16 chains passed    16 chains passed
+reset unknowns, final netlist       0 unknown           0 unknown
+pass-through latency, final         2 cycles            2 cycles
+Vt, outline, clock and spare        passed              passed
+port buffers                        7 DEFs passed       7 DEFs passed
+ECO bad patches                     refused             refused
+ECO netlist scan, reset, latency    passed              passed
+total                               14 passed           13 passed
+==================================  ==================  ==================
+
+Before R15, the derivative's 13 project checks had passed on W14
+(``make OUTLINE=wide project-checks``): the floorplan and pin plan check, scan shift, reset
 unknowns, pass-through latency, Vt, outline, clock report, spares, port
 buffers, the ECO patch check and the ECO netlist's scan shift, reset
 unknowns and pass-through latency, each after its failing cases had
@@ -526,18 +574,14 @@ Open and unchecked
 
 The items below failed, stayed open or went unchecked.
 
-* The whole recorded ``make signoff`` of release 1.5 was not run in this
-  job. It takes about 4 h 07 min with the derivative's ECO variant, and it
-  is to start at the beginning of the next session from a clean checkout.
-  Until it passes, the release's and its ECO variant's sign-off in this
-  form, the release's checksums under ``make signoff`` and the recorded
-  figures in ``runs/signoff.csv`` stand as of R14.
+* R15 took 4 h 20 min, which leaves about 1 h 40 min of a six-hour
+  session for its record, so a fault found in it cannot be mended and
+  signed off again in the same session.
 * S2 to S4 ran on W14 in the main build folder, which W14 rebuilt from
-  the files committed in ee15996, not from a clean clone. The derivative's
-  views kept in ``views/lielupe_ce-wide`` and its rehearsal patch are those
-  of commit f1cbcab. W8 to W11 ran
-  from working trees, and W12 to W14 first ran in copies of the working
-  tree.
+  the files committed in ee15996, not from a clean clone. R15 rebuilt the
+  derivative from a clean clone with the same final DEF, and its rebuilt
+  check held the views of commit f1cbcab. W8 to W11 ran from working
+  trees, and W12 to W14 first ran in copies of the working tree.
 * pt_in and pt_out keep release 1.4's places, seven M6 tracks or 0.448 um
   apart, under the 0.5 um that the pin plan holds its moved groups to.
 * The placed cell target of release 1.1 (78,000) stays open in

@@ -78,6 +78,7 @@ W14    120 um, ee15996               GDS           25.1       0      13.9       
 S2     W14, derivative               sign-off      29.7       0      12.9        0         0      13,600 um²
 S3     W14, derivative's ECO         sign-off      29.7       0      12.9        0         0      13,600 um²
 S4     W14, derivative, recorded     sign-off      29.7       0      12.9        0         0      13,600 um²
+R15    clean checkout of bef71e2     sign-off      29.7       0      12.9        0         0      13,600 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -121,15 +122,19 @@ repair at the ECO stage. R14 signed off the release, the ECO variant and
 the derivative, whose final DEF equals W7's byte for byte, and its row
 gives the derivative's figures.
 B3, the derivative's layouts W8 to W14, the tree stage trials T6 and T7,
-the ECO run E14 and the sign-off runs S2 to S4 are recorded in *Release
-1.5 wide derivative*. W8, W9 and W13 stopped at the tree stage, W8 and W9
+the ECO run E14 and the sign-off runs S2 to S4 and R15 are recorded in
+*Release 1.5 wide derivative*. W8, W9 and W13 stopped at the tree stage, W8 and W9
 on the SRAM branch search and W13 on the SRAM clock's FF offset. W8 to W11
 ran from working trees, and W12 to W14 first in copies of the working tree
 that differed only in the clock repeater distance. W14 was rebuilt in the
 main build folder from the files of ee15996, and S2 to S4 signed off that
 build. S2 passed every check but the record, which held the derivative's
 wire length to R14's recorded figure, and S4 ran it again with
-``--record``.
+``--record``. R15 is the whole recorded ``make signoff`` of release 1.5,
+which signed off the release, its ECO variant, the derivative and the
+derivative's ECO variant, and its row gives the derivative's figures. Its
+derivative's final DEF equals W14's byte for byte, and its release's
+final DEF and GDS kept release 1.3's checksums.
 
 Records
 =======
@@ -164,4 +169,4 @@ decided something.
 - *Release 1.5 wide derivative* (the pin plan and port wire lengths, the
   trunk and the clock repeater distance, port buffers kept from repair,
   early port registers, the derivative's ECO variant, correlation, cells
-  by class, S2 to S4).
+  by class, S2 to S4 and R15).
