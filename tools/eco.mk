@@ -30,6 +30,19 @@ eco-synth: $(ECO_SYNTH_DONE)
 # -----------------------------------------------------------------------------
 # The ECO netlist keeps the release's synthesis stages as hints, since every
 # cell but the patch's spares comes from that synthesis.
+ECO_EQUIV_FAULT := $(EQUIV_ROOT)/eco_fault_$(OUTLINE)
+
+# The final netlist without the patch must differ at a response valid
+.PHONY: equiv-eco-fault
+equiv-eco-fault: $$(FINAL_DONE) $(ECO_RTL_DONE)
+	@mkdir -p $(ECO_EQUIV_FAULT)
+	@if tools/equiv.sh $(ECO_EQUIV_FAULT) $(FINAL_DIR)/$(DESIGN).v $(SYNTH_DIR)/stages scan $(ECO_RTL_FILES) > $(ECO_EQUIV_FAULT).log 2>&1; then \
+	  echo "equiv-eco: the final netlist without the patch was proved equal to the fixed RTL"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_EQUIV_FAULT)/eqcheck.log \
+	  && grep -q 'Found difference for PO: s_axi_[br]valid ' $(ECO_EQUIV_FAULT)/eqcheck.log \
+	  || { echo "equiv-eco: the final netlist without the patch failed, but not at a response valid"; exit 1; }
+	@echo "equiv-eco: the final netlist without the patch differs from the fixed RTL at a response valid, as it must"
+
 .PHONY: equiv-eco
-equiv-eco: $$(ECO_DONE) $(ECO_RTL_DONE)
+equiv-eco: equiv-eco-fault $$(ECO_DONE) $(ECO_RTL_DONE)
 	tools/equiv.sh $(EQUIV_ROOT)/eco_$(OUTLINE) $(ECO_NETLIST) $(SYNTH_DIR)/stages scan $(ECO_RTL_FILES)
