@@ -46,13 +46,42 @@ content_hash = $(firstword $(shell { sha256sum $(1) 2> /dev/null; echo '$(2)'; }
 SYNTH_DIR     := $(BUILD_ROOT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
+# The fixed RTL of the ECO variants is a copy of rtl/ with the patch applied,
+# shared by both outlines.
+ECO_RTL_PATCH ?= eco/axi_reset_valid.patch
+ECO_RTL_ROOT  := build/eco_rtl
+ECO_DESIGN    := $(ECO_RTL_ROOT)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_RTL_ROOT)/,$(RTL_FILES))
+ECO_RTL_HASH  := $(call content_hash,$(ECO_RTL_PATCH) design.json $(RTL_FILES),)
+ECO_RTL_DONE  := $(ECO_RTL_ROOT)/done.$(ECO_RTL_HASH)
+ECO_SYNTH_DIR := $(ECO_RTL_ROOT)/synth
+
 include tools/tools.mk
+include tools/eco.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/eco.mk
 
 .PHONY: synth
 synth: $(SYNTH_DONE)
+
+# -----------------------------------------------------------------------------
+# Fixed RTL of the ECO variants
+# -----------------------------------------------------------------------------
+# design.json of the copy names the copied files and keeps the bench, so the
+# sign-off of an ECO variant tests and proves the fixed RTL.
+$(ECO_RTL_DONE): $(ECO_RTL_PATCH) design.json $(RTL_FILES)
+	rm -rf $(ECO_RTL_ROOT)
+	mkdir -p $(ECO_RTL_ROOT)
+	cp --parents $(RTL_FILES) $(ECO_RTL_ROOT)
+	patch --no-backup-if-mismatch -p1 -d $(ECO_RTL_ROOT) < $(ECO_RTL_PATCH) > $(ECO_RTL_ROOT)/patch.log \
+	  || { cat $(ECO_RTL_ROOT)/patch.log; echo "eco-rtl: $(ECO_RTL_PATCH) does not apply to rtl/"; exit 1; }
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"] = ["$(ECO_RTL_ROOT)/" + name for name in design["files"]]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN)
+	@echo "eco-rtl: $(ECO_RTL_PATCH) applied to a copy of rtl/ in $(ECO_RTL_ROOT)"
+	touch $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_DONE)
 
 # -----------------------------------------------------------------------------
 # Sign-off runs
@@ -69,6 +98,16 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff-bench
 signoff-bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).bench
+
+# The fixed RTL of the ECO variants, with the same testbench
+.PHONY: signoff-bench-eco
+signoff-bench-eco: $(ECO_RTL_DONE)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN)-eco.bench
+
+# AXI4-Lite port across a cfg_clk reset, on the fixed and the frozen RTL
+.PHONY: axi-reset
+axi-reset: $(ECO_RTL_DONE)
+	$(MAKE) -C tests/axi_reset
 
 .PHONY: sram-bench
 sram-bench:
@@ -248,17 +287,20 @@ release-checksum: release-checksum-fault
 	@echo "release-checksum: $(FINAL_DEF) and its GDS are those of release 1.3"
 
 # ECO variant, from the netlist that the ECO stage writes
-ECO_NETLIST    ?= $(ECO_DIR)/$(DESIGN).v
-ECO_CHECKS_DIR ?= $(CHECKS_DIR)/eco
-ECO_SCAN_CASES := $(ECO_CHECKS_DIR)/scan_cases
+ECO_NETLIST           ?= $(ECO_DIR)/$(DESIGN).v
+ECO_REHEARSAL_NETLIST := $(ECO_REHEARSAL_DIR)/$(DESIGN).v
+ECO_CHECKS_DIR        ?= $(CHECKS_DIR)/eco
+ECO_SCAN_CASES        := $(ECO_CHECKS_DIR)/scan_cases
 
-# Scan shift through the chains of the ECO netlist, with the patch's forks
+# Scan shift through the chains of the ECO netlist, with the patch's forks.
+# The bad cases are cut from the rehearsal's netlist, whose clone forks a
+# chain, because the fix of the response valids touches no flop.
 .PHONY: scan-shift-eco-fault
-scan-shift-eco-fault: $$(ECO_DONE)
+scan-shift-eco-fault: $$(ECO_REHEARSAL_DONE)
 	mkdir -p $(ECO_CHECKS_DIR)
-	python3 tests/cases/eco_scan_faults.py $(ECO_NETLIST) $(ECO_PATCH) $(ECO_SCAN_CASES)
+	python3 tests/cases/eco_scan_faults.py $(ECO_REHEARSAL_NETLIST) $(ECO_REHEARSAL_PATCH) $(ECO_SCAN_CASES)
 	@for case in spare_on_chain unnamed_fork replaced_drives; do \
-	  if python3 scripts/scan_shift.py $(ECO_SCAN_CASES)/$$case.v $(ECO_CHECKS_DIR)/scan_$$case --patch $(ECO_PATCH) --trace-only \
+	  if python3 scripts/scan_shift.py $(ECO_SCAN_CASES)/$$case.v $(ECO_CHECKS_DIR)/scan_$$case --patch $(ECO_REHEARSAL_PATCH) --trace-only \
 	    > $(ECO_CHECKS_DIR)/scan_$$case.log 2>&1; then \
 	    echo "scan-shift-eco: the bad case $$case passed"; exit 1; fi; \
 	done
@@ -272,7 +314,7 @@ scan-shift-eco-fault: $$(ECO_DONE)
 	@echo "scan-shift-eco: the unused spare on a chain, the unnamed fork and the replaced flop on a chain failed as they must"
 
 .PHONY: scan-shift-eco
-scan-shift-eco: scan-shift-eco-fault
+scan-shift-eco: scan-shift-eco-fault $$(ECO_DONE)
 	python3 scripts/scan_shift.py $(ECO_NETLIST) $(ECO_CHECKS_DIR)/scan_shift --patch $(ECO_PATCH)
 
 # Control outputs known after both resets, ECO netlist
@@ -304,7 +346,7 @@ pt-latency-eco-fault: $$(ECO_DONE)
 pt-latency-eco: pt-latency-eco-fault
 	python3 scripts/gate_sim.py pt_latency_tb tests/gate/pt_latency_tb.sv $(ECO_NETLIST) $(ECO_CHECKS_DIR)/pt_latency
 
-ECO_PROJECT_CHECKS := scan-shift-eco reset-x-eco pt-latency-eco
+ECO_PROJECT_CHECKS := equiv-eco scan-shift-eco reset-x-eco pt-latency-eco
 
 # The derivative shares the synthesized netlist, whose reset check the release runs.
 ifeq ($(OUTLINE),release)
@@ -336,7 +378,7 @@ flow-present:
 	@test -f flow/flow.mk || { echo "check: flow/flow.mk is missing, so the layout stages cannot run"; exit 1; }
 	@test -n "$(PLACED_DONE)" || { echo "check: flow/flow.mk sets no PLACED_DONE"; exit 1; }
 
-CHECK_STEPS = tools-check signoff-bench sram-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check check-wide
+CHECK_STEPS = tools-check signoff-bench signoff-bench-eco axi-reset sram-bench synth flow-present $(PLACED_DONE) equiv-placed signoff-early floorplan-check check-wide
 
 # The wide derivative from the same netlist, placed and held to its floorplan
 .PHONY: check-wide
@@ -359,10 +401,10 @@ check:
 # -----------------------------------------------------------------------------
 # The project's own sign-off scripts add their targets to SIGNOFF_SCRIPTS.
 # The release is built and signed off first, then its ECO variant of
-# eco/rehearsal.eco, then the wide derivative from the same netlist and its
-# ECO variant of eco/wide_rehearsal.eco. The sign-off runs go one after the
-# other, because two side by side outgrew the machine's 47 GB and the
-# kernel stopped the second.
+# eco/axi_reset_valid.eco, then the wide derivative from the same netlist and
+# its ECO variant of eco/wide_axi_reset_valid.eco. The sign-off runs go one
+# after the other, because two side by side outgrew the machine's 47 GB and
+# the kernel stopped the second.
 WIDE_CONFIG     := signoff/$(DESIGN)_wide.toml
 WIDE_ECO_CONFIG := signoff/$(DESIGN)_wide_eco.toml
 
@@ -374,10 +416,13 @@ signoff: tools-check
 	$(MAKE) OUTLINE=release release-checksum
 	$(MAKE) OUTLINE=release views
 	$(MAKE) OUTLINE=release equiv-synth
+	$(MAKE) OUTLINE=release eco-synth
 	$(MAKE) OUTLINE=release metal-eco
+	$(MAKE) OUTLINE=release eco-views
 	$(MAKE) OUTLINE=wide final
 	$(MAKE) OUTLINE=wide views
 	$(MAKE) OUTLINE=wide metal-eco
+	$(MAKE) OUTLINE=wide eco-views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \

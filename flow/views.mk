@@ -41,7 +41,9 @@ VIEWS_DONE   := $(VIEWS_DIR)/views.done.$(VIEWS_HASH)
 # One session of flow/views.tcl: its settings, then the name of its log
 view_session = $(VIEWS_ENV) $(1) $(PNR) flow/views.tcl > $(VIEWS_RUN_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_RUN_DIR)/$(2).log; echo "views: $(2) failed, see $(VIEWS_RUN_DIR)/$(2).log"; exit 1; }; grep -h '^views:' $(VIEWS_RUN_DIR)/$(2).log
 
-$(VIEWS_DONE): | $(FINAL_DONE)
+# The recipe reads its folder, database, parasitics and GDS from the
+# variables above, which the ECO variant's views set for their own target.
+define views_recipe
 	@test -n "$(FINAL_DONE)" || { echo "views: flow/flow.mk sets no FINAL_DONE, so there is no final layout"; exit 1; }
 	@test -n "$(PNR)" || { echo "views: PNR, the place-and-route command that runs one Tcl script and exits, is not set"; exit 1; }
 	rm -f $(VIEWS_DIR)/views.done.* $(VIEWS_DIR)/$(DESIGN)* $(VIEWS_DIR)/SHA256SUMS
@@ -64,6 +66,10 @@ $(VIEWS_DONE): | $(FINAL_DONE)
 	sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN)*.lib $(DESIGN)*.v $(DESIGN)*.spef $(DESIGN)*.sdc > SHA256SUMS; \
 	echo "views: $(VIEWS_DIR) written in $$((SECONDS - start)) s"
 	touch $@
+endef
+
+$(VIEWS_DONE): | $(FINAL_DONE)
+	$(views_recipe)
 
 # -----------------------------------------------------------------------------
 # Spare cell map

@@ -3,6 +3,7 @@
 # Sign-off configuration of the channel estimator macro
 # -----------------------------------------------------------------------------
 include = ["signoff/lielupe_ce.limits.toml", "signoff/lielupe_ce_common.toml"]
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Built files

@@ -2,8 +2,6 @@
 # lielupe_ce_common.toml
 # Sign-off settings shared by the release and its ECOs
 # -----------------------------------------------------------------------------
-design = "design.json"
-
 # cfg_clk is core_clk divided by two at the source, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 

@@ -5,13 +5,17 @@
 include = ["signoff/lielupe_ce.limits.toml", "signoff/lielupe_ce_common.toml"]
 name    = "lielupe_ce-eco"
 
+# The variant carries the fix of the AXI4-Lite response valids, so it is
+# tested and proved against the fixed RTL that make eco-rtl writes.
+design  = "build/eco_rtl/design.json"
+
 # -----------------------------------------------------------------------------
 # Built files
 # -----------------------------------------------------------------------------
-# make eco writes the ECO variant beside the release. A metal-only patch keeps
-# the function, so the synthesized netlist stays the reference.
+# make metal-eco writes the ECO variant beside the release. The patch changes
+# the function, so the fixed RTL's synthesized netlist is the reference.
 [files]
-synth = "build/lielupe_ce/synth/synth.v"
+synth = "build/eco_rtl/synth/synth.v"
 def   = "build/lielupe_ce/eco/lielupe_ce.def"
 gds   = "build/lielupe_ce/eco/lielupe_ce.gds"
 

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 include = ["signoff/lielupe_ce.limits.toml", "signoff/lielupe_ce_common.toml"]
 name    = "lielupe_ce-wide"
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Built files
