@@ -747,6 +747,193 @@ mutant check was not run again for the lane write proofs, which touch no
 RTL. Mutant 109 stays a survivor in its count, because a proof that it
 is unreachable does not kill it.
 
+AXI4-Lite port across a port reset
+==================================
+
+A separate bench, ``axi_reset_tb`` in tests/axi_reset, drives the AXI4-Lite
+port across a cfg_rst_n reset alone. Its monitor applies the rule of the
+*AMBA AXI and ACE Protocol Specification*, section A3.1.2 *Reset*, under
+which a slave drives BVALID and RVALID low during reset, together with the
+ready timing of *Lielupe-CE interface*, section *Clocks and resets*.
+
+The design under test is the fixed RTL of the ECO, the copy of rtl/ with
+the ECO patch applied that ``make eco-rtl`` builds in build/eco_rtl, and
+``make -C tests/axi_reset`` brings that copy up to date before it runs.
+``DESIGN=`` names another design description, absolute or under the
+repository root, so ``DESIGN=design.json`` runs the same cases on the frozen
+RTL. Each design has its own build folder. ``SIM=hook``, the default, runs
+the four-state simulator from unknown values, and ``SIM=verilator`` runs
+Verilator from random register values with seed 1.
+
+cfg_clk is core_clk divided by two, as in the top-level testbench, and the
+master changes its outputs 0.2 ns after a cfg_clk edge. core_rst_n is
+asserted only at power-up. The plusarg ``+stand_in`` connects the monitor to
+a stand-in slave instead of the block. The stand-in resets synchronously at
+E, sets rvalid in reset and keeps awready and wready high in reset.
+
+Monitor rules
+-------------
+
+The monitor judges the values sampled at each cfg_clk edge, which are those
+of the cycle that ends there, so the cycle that ends at R still began in
+reset. The power-on reset is not judged. The table below lists the rules for
+every later reset. An unknown valid, ready or handshake counts as high,
+and a ready counts as high at R + 3 only when it is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Rule
+     - Edges
+   * - bvalid and rvalid low, and no B or R handshake
+     - E + 1 to R
+   * - awvalid, wvalid and arvalid low (the master's rule)
+     - E + 1 to R, except in the stream case
+   * - No AW, W or AR handshake
+     - E + 1 to R + 2, and E + 3 to R + 2 in the stream case
+   * - awready, wready and arready low
+     - E + 3 to R + 2
+   * - awready, wready and arready high
+     - R + 3
+   * - bvalid high only while a write whose AW and W handshakes both came
+       after R has not had its B handshake, and rvalid likewise for a read
+     - R + 1 up to the next E
+
+The last rule makes a response lost at the reset fail the run if it
+reappears later, whether it was pending at the falling edge or belongs to a
+transfer accepted at E to E + 2. A response that fails this rule is not
+matched to a later transfer, so one stale response gives one failure.
+
+The master of the stream case breaks AXI on purpose. The testbench sets the
+monitor's late_master input for that case, and the monitor then prints the
+master's valids from E + 1 to R and the handshakes at E + 1 and E + 2 as
+NOTE lines, which do not fail the run. The clean and pending cases hold the
+master to its rule.
+
+A run fails on any FAIL line, when no reset after power-up is seen, and when
+the run ends before R + 3 of a reset. The make target also requires the
+monitor's PASS line with the case's number of resets and the testbench's
+PASSED line.
+
+Cases
+-----
+
+The default target runs the three cases below on the fixed RTL. In each of
+them cfg_rst_n is sampled low at exactly 4 edges, its minimum length, so R
+is E + 4. After the case the testbench asks the monitor for the premise
+given in the last column and fails when it was not met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Case
+     - Drives and checks
+     - Premise
+   * - clean
+     - A write of NUM_RB with bready and rready high, its read-back and two
+       idle cycles. The master is idle through the reset and offers a read
+       of NUM_RB in the first cycle after R, which is accepted at R + 3 and
+       returns 273. A write of 200 and its read-back follow.
+     - One reset, with no response presented and left untaken at the edge
+       before E.
+   * - pending
+     - A write and a read of NUM_RB with bready and rready low, held for one
+       more cycle so that both responses are presented and not taken at the
+       edge before E. The master is idle through the reset, then raises
+       bready and rready and offers a read of NUM_RB in the first cycle after
+       R, which returns 273. A write of 200 and its read-back follow.
+     - One reset, with both responses pending at the falling edge.
+   * - stream
+     - awvalid, wvalid and arvalid held high with bready and rready high for
+       9, 10 and 11 cycles before each of three resets, so that the falling
+       edge meets each phase of the port's three-cycle write and read turns.
+       The valids are high at E, E + 1 and E + 2 and low from E + 3. Six
+       idle cycles follow each reset, and NUM_RB reads 273 after the last.
+     - Three resets, and a late AW, W or AR handshake at E + 1 in one of
+       them and at E + 2 in another.
+
+Soundness
+---------
+
+The default target first runs the four inputs below, each of which must
+fail with the lines given. ``+hold_edges=4`` keeps the stream master's
+valids up to E + 3, where the stand-in's awready meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Required result
+   * - Stand-in, clean
+     - rvalid high while cfg_rst_n is low at E+1 E+2 E+3 E+4, and awready
+       high from E+3 to R+2 at E+3 E+4 R+1 R+2
+   * - Stand-in, pending
+     - rvalid high after R with no read accepted since R at R+1, and
+       arready not high at R+3
+   * - Frozen RTL, pending
+     - Exactly two FAIL lines, bvalid and rvalid high while cfg_rst_n is
+       low at E+1 E+2. This is the failure that the ECO removes.
+   * - Stand-in, stream, ``+hold_edges=4``
+     - AW handshake from E+3 to R+2 at E+3 alone, and no FAIL line on the
+       master's valids
+
+Results
+-------
+
+The results below are from the revision that added these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make -C tests/axi_reset``
+     - The four soundness runs failed with their lines and the three cases
+       passed, in about 3 s from an empty build folder.
+   * - ``make -C tests/axi_reset SIM=verilator``
+     - The same results, in about 35 s from an empty build folder, most
+       of it the builds of both models. Every run printed the same FAIL,
+       NOTE and PASS lines as in the four-state simulator.
+   * - ``make -C tests/axi_reset DESIGN=design.json cases``, in both
+       simulators
+     - clean passed. pending failed with the two lines of the frozen run
+       above. stream failed with bvalid, rvalid and B and R handshakes at
+       E + 2 of the first reset and at E + 1 of the second.
+   * - stream on the fixed RTL
+     - Late handshakes on all three channels at E + 2 of the second reset
+       and at E + 1 of the third, none in the first, and none answered
+       after R.
+
+Not checked
+-----------
+
+Only cfg_rst_n alone at its minimum length is run, after one power-up and
+with the three stimuli above. Longer resets, resets together with
+core_rst_n, other traffic patterns and other random start states are not
+run on this bench.
+
+Edge E itself is not judged, because a slave with a synchronous reset can
+still answer there. The fixed RTL gates its valids with the cfg_rst_n pin,
+so they should already be low at E, but no rule checks it. The monitor
+samples only at cfg_clk edges, so the fall of bvalid and rvalid between
+edges and the timing of the path from the cfg_rst_n pin to s_axi_bvalid and
+s_axi_rvalid are outside it.
+
+A response that the master takes is checked for OKAY, and a read for the
+NUM_RB value expected. Whether a write accepted at E + 1 or E + 2 changes a
+register before the register reset is not checked. The top-level testbench
+allows a response up to E + 3 (`Checks in every cycle`_), so only this bench checks the
+valids at E + 1 to E + 3.
+
+On the block the stream master's valids are low from E + 3, so the
+handshake rule from E + 3 to R + 2 is met there through the readies rule,
+and only the stand-in run with ``+hold_edges=4`` offers a transfer in that
+window.
+
 What is not checked
 ===================
 

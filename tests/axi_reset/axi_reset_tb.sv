@@ -159,19 +159,24 @@ module axi_reset_tb;
   assign rdata   = use_stand_in ? stand_in_rdata   : block_rdata;
   assign rresp   = use_stand_in ? stand_in_rresp   : block_rresp;
 
+  // The stream case breaks AXI on purpose, so the monitor takes the master's
+  // valids in reset as its premise and opens the handshake rule at E+3.
+  logic late_master = 1'b0;
+
   axi_reset_monitor monitor (
-    .clk     (cfg_clk),
-    .rst_n   (cfg_rst_n),
-    .awvalid (awvalid),
-    .awready (awready),
-    .wvalid  (wvalid),
-    .wready  (wready),
-    .bvalid  (bvalid),
-    .bready  (bready),
-    .arvalid (arvalid),
-    .arready (arready),
-    .rvalid  (rvalid),
-    .rready  (rready)
+    .clk         (cfg_clk),
+    .rst_n       (cfg_rst_n),
+    .late_master (late_master),
+    .awvalid     (awvalid),
+    .awready     (awready),
+    .wvalid      (wvalid),
+    .wready      (wready),
+    .bvalid      (bvalid),
+    .bready      (bready),
+    .arvalid     (arvalid),
+    .arready     (arready),
+    .rvalid      (rvalid),
+    .rready      (rready)
   );
 
   // ---------------------------------------------------------------------------
@@ -300,6 +305,10 @@ module axi_reset_tb;
   // ---------------------------------------------------------------------------
   // Cases
   // ---------------------------------------------------------------------------
+  localparam int RESET_EDGES = 4;
+
+  string case_name;
+
   // Required practice: nothing in flight at the falling edge, the master held
   // idle with the port, cfg_rst_n low for 4 cycles, and a new access in the
   // first cycle after the reset ends.
@@ -310,15 +319,17 @@ module axi_reset_tb;
     expect_num_rb(32'd100, "before the reset");
     cycles(2);
 
-    port_reset(4);
+    port_reset(RESET_EDGES);
     cycles(1);
     expect_num_rb(32'd273, "after the reset");
     axi_write(ADDRESS_NUM_RB, 32'd200);
     expect_num_rb(32'd200, "after a write that follows the reset");
   endtask
 
-  // A write response and a read response are pending at the falling edge.
-  // The master is reset with the port and holds every valid and ready low.
+  // A write response and a read response are pending at the falling edge,
+  // both presented at the edge before E and not taken. The master is reset
+  // with the port and holds every valid and ready low until it reads in the
+  // first cycle after the reset, with bready and rready high from then on.
   task automatic case_pending();
     logic [31:0] value;
 
@@ -326,22 +337,36 @@ module axi_reset_tb;
     rready = 1'b0;
     axi_write(ADDRESS_NUM_RB, 32'd100);
     axi_read(ADDRESS_NUM_RB, value);
+    cycles(1);
     if (!bvalid || !rvalid) begin
       fail("the write and read responses are not both pending before the reset");
     end
 
-    port_reset(4);
-    cycles(4);
+    port_reset(RESET_EDGES);
+    cycles(1);
     bready = 1'b1;
     rready = 1'b1;
-    expect_num_rb(32'd273, "after the reset");
+    expect_num_rb(32'd273, "in the first access after the reset");
+    axi_write(ADDRESS_NUM_RB, 32'd200);
+    expect_num_rb(32'd200, "after a write that follows the reset");
   endtask
 
   // A master whose own reset lands three cycles after the port's keeps
   // awvalid, wvalid and arvalid high across the falling edge, with bready and
   // rready high. Three resets cover the three phases of the port's
   // three-cycle write and read turns.
+  // +hold_edges=4 keeps the valids up to edge E+3, which only a slave that
+  // takes a transfer in reset can turn into a handshake.
   task automatic case_stream();
+    int hold_edges;
+
+    if (!$value$plusargs("hold_edges=%d", hold_edges)) begin
+      hold_edges = 3;
+    end
+    if (hold_edges < 1 || hold_edges > RESET_EDGES) begin
+      $fatal(1, "axi_reset_tb: +hold_edges=%0d is not 1 to %0d", hold_edges, RESET_EDGES);
+    end
+
     bready = 1'b1;
     rready = 1'b1;
     for (int phase = 0; phase < 3; phase++) begin
@@ -355,11 +380,11 @@ module axi_reset_tb;
       cycles(9 + phase);
 
       cfg_rst_n = 1'b0;
-      cycles(3);
+      cycles(hold_edges);
       awvalid = 1'b0;
       wvalid  = 1'b0;
       arvalid = 1'b0;
-      cycles(1);
+      cycles(RESET_EDGES - hold_edges);
       cfg_rst_n = 1'b1;
       cycles(6);
     end
@@ -367,16 +392,81 @@ module axi_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Case premises
+  // ---------------------------------------------------------------------------
+  // Each case fails unless the monitor saw the resets, reset lengths and
+  // pending responses that the case is about.
+  task automatic expect_resets(input int count);
+    if (monitor.reset_count() != count) begin
+      fail($sformatf("%0d resets seen, expected %0d", monitor.reset_count(), count));
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      if (monitor.reset_length(index) != RESET_EDGES) begin
+        fail($sformatf("reset %0d has R at E+%0d, expected E+%0d", index + 1,
+                       monitor.reset_length(index), RESET_EDGES));
+      end
+    end
+  endtask
+
+  task automatic expect_pending(input bit write, input bit read);
+    if (monitor.write_pending_at_fall(0) != write) begin
+      fail($sformatf("write response pending at the falling edge is %0d, expected %0d",
+                     monitor.write_pending_at_fall(0), write));
+    end
+    if (monitor.read_pending_at_fall(0) != read) begin
+      fail($sformatf("read response pending at the falling edge is %0d, expected %0d",
+                     monitor.read_pending_at_fall(0), read));
+    end
+  endtask
+
+  // The late master must complete handshakes at both E+1 and E+2 over the
+  // three phases, or the rule for them was not exercised.
+  task automatic expect_early_handshakes();
+    bit [1:0] edges;
+
+    edges = 2'b00;
+    for (int index = 0; index < monitor.reset_count(); index++) begin
+      edges |= monitor.early_handshake_edges(index);
+    end
+    if (edges != 2'b11) begin
+      fail($sformatf("late master handshakes seen at E+1 %0d and at E+2 %0d, expected both",
+                     edges[0], edges[1]));
+    end
+  endtask
+
+  task automatic check_premise();
+    case (case_name)
+      "clean": begin
+        expect_resets(1);
+        expect_pending(1'b0, 1'b0);
+      end
+      "pending": begin
+        expect_resets(1);
+        expect_pending(1'b1, 1'b1);
+      end
+      "stream": begin
+        expect_resets(3);
+        expect_early_handshakes();
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
-  string case_name;
-
   initial begin : sequencer
     if (!$value$plusargs("case=%s", case_name)) begin
       $fatal(1, "axi_reset_tb: no +case= given");
     end
-    $display("axi_reset_tb: case %s on the %s", case_name,
-             use_stand_in ? "stand-in slave" : "block");
+    late_master = case_name == "stream";
+    if (use_stand_in) begin
+      $display("axi_reset_tb: case %s on the stand-in slave", case_name);
+    end else begin
+      $display("axi_reset_tb: case %s on the block", case_name);
+    end
 
     // Power-on reset of both domains
     cycles(8);
@@ -392,6 +482,7 @@ module axi_reset_tb;
     endcase
     cycles(4);
 
+    check_premise();
     failures += monitor.report();
     if (failures != 0) begin
       $fatal(1, "axi_reset_tb: case %s FAILED with %0d failures", case_name, failures);
