@@ -981,16 +981,22 @@ The layouts are recorded in *Release 1.5 wide derivative*.
        the *AMBA AXI and ACE Protocol Specification*, section A3.1.2
        *Reset*, requires BVALID and RVALID low during reset.
      - medium
-     - None in the RTL, which is frozen and signed off in both outlines.
+     - In the metal-only ECO of both outlines, s_axi_bvalid and
+       s_axi_rvalid are the response registers gated by the cfg_rst_n pin,
+       so they are low from edge E to R + 2 and a response pending at E is
+       lost. The frozen RTL and base layers are unchanged. The readies keep
+       their timing and follow the response registers, so a response lost
+       while bready or rready is high frees its channel as a handshake
+       would. A master that holds its valids across the falling edge still
+       completes handshakes at E + 1 or E + 2 that get no response, and
        *Lielupe-CE integration notes*, section *AXI4-Lite port across a
-       reset*, requires the fabric to be reset with the port, cfg_rst_n
-       held for 4 cycles and no transfer in flight at its falling edge, and
-       gives what a protocol monitor sees.
-     - Listed miss. make -C tests/axi_reset miss fails with bvalid and
-       rvalid high at E + 1 and E + 2 and the handshakes above, and stands
-       in the open items. make -C tests/axi_reset sound passes on the
-       required practice and fails on a stand-in slave whose rvalid resets
-       to 1, in the four-state simulator and in Verilator.
+       reset*, requires the fabric to be reset with the port.
+     - Planned, sign-off run R16. tests/axi_reset runs the cases pending
+       and stream on the fixed RTL, which must pass, and the pending case
+       on the frozen RTL, which must fail. The row stays open, because on
+       the fixed RTL test=resets_cfg and test=resets_core fail at the
+       testbench's ready check, at E + 1 or E + 2 after a response lost
+       while bready or rready was high.
    * - DR-80
      - In a scan test scan_en opens each SRAM's clock gate while the
        wrapper's ce_q, we_q, addr_q and wdata_q, scan flops on the chains,

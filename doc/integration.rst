@@ -328,49 +328,51 @@ AXI4-Lite port across a reset
 
 cfg_rst_n resets the AXI4-Lite port with the configuration registers. The
 chip must reset the interconnect fabric that drives the port together with
-cfg_rst_n, hold cfg_rst_n low for at least the port's 4 cfg_clk cycles, and
-have no transfer in flight at its falling edge. Every write and read
-response must have been taken, and awvalid, wvalid and arvalid must be low,
-before that edge. The fabric may raise its valids again after edge R, and
-awready, wready and arready are high from edge R + 3 on.
+cfg_rst_n and hold cfg_rst_n low for at least the port's 4 cfg_clk cycles.
+A response that is pending when cfg_rst_n falls is lost, so the fabric need
+not take its responses before that edge. The fabric may raise its valids
+again after edge R, and awready, wready and arready are high from edge R + 3
+on.
 
-Edges are counted as in *Lielupe-CE registers*, section *Resets*. Edge E is
-the first cfg_clk edge that samples cfg_rst_n low, and edge R the first that
-samples it high again. The *AMBA AXI and ACE Protocol Specification*,
-section A3.1.2 *Reset*, requires a slave to drive BVALID and RVALID low
-during reset. The port's valid and ready outputs are cleared from the second
-stage of the cfg_clk reset synchronizer, so they keep their function at
-edges E + 1 and E + 2 and are low from E + 3 to R + 2. A response pending at
-edge E is still presented at E + 1 and E + 2 and is then withdrawn. A
-transfer accepted at E + 1 or E + 2 gets no response, and a write accepted
-then leaves no change after the reset. The release and the wide derivative
-are signed off with this behaviour, and the RTL is not changed.
+Edges are counted as in *Lielupe-CE registers*, section *Resets*, which
+gives the port's timing across the reset. Edge E is the first cfg_clk edge
+that samples cfg_rst_n low, and edge R the first that samples it high
+again. The *AMBA AXI and ACE Protocol Specification*, section A3.1.2
+*Reset*, requires a slave to drive BVALID and RVALID low during reset.
+s_axi_bvalid and s_axi_rvalid are each the response register ANDed with the
+cfg_rst_n pin, so they are low at every edge from E to R + 2. No register
+samples the pin for this, so no output or state comes from a synchronizer
+stage that can be metastable.
 
-A protocol monitor on the port that applies the rule to every cycle that
-begins in reset checks the values seen at edges E + 1 to R, since a slave
-with a synchronous reset answers at edge E. The table below gives what it
-sees in ``make -C tests/axi_reset miss`` and ``sound``, which gave the same
-lines in the four-state simulator and in Verilator (``SIM=verilator``).
+The readies are cleared from the second synchronizer stage and keep their
+function up to edge E + 2. A fabric that holds awvalid, wvalid or arvalid
+high across the falling edge, which the same section forbids to a master,
+can still complete an AW, W or AR handshake at E + 1 or E + 2, and such a
+transfer gets no response. The readies need nothing more of the chip than
+the fabric's reset with the port, by which the fabric abandons these
+transfers. The table below gives what the fabric sees at edges E to R + 2,
+by its state at the falling edge.
 
-==================================================  ==========================================  ===============
-Fabric at the falling edge                          Seen while cfg_rst_n is low                 Edges
-==================================================  ==========================================  ===============
-Responses pending, bready, rready and valids low    bvalid and rvalid high                      E + 1 and E + 2
-Valids, bready and rready held high, accepted at E  bvalid and rvalid high, B and R handshakes  E + 2
-The same, accepted at E - 1                         bvalid, rvalid, B and R handshakes          E + 1
-The same, accepted at E - 1                         AW, W and AR handshakes, with no response   E + 2
-The same, responses taken at E                      AW, W and AR handshakes, with no response   E + 1
-Nothing in flight, fabric reset with the port       nothing                                     none
-==================================================  ==========================================  ===============
+==================================================  ==============================================
+Fabric at the falling edge                          Seen at edges E to R + 2
+==================================================  ==============================================
+Nothing in flight, valids low                       nothing
+Responses pending, bready, rready and valids low    nothing, and the responses are lost
+Valids, bready and rready held high, accepted at E  AW, W and AR handshakes at E, no response
+The same, accepted at E - 1                         AW, W and AR handshakes at E + 2, no response
+The same, accepted at E - 2                         AW, W and AR handshakes at E + 1, no response
+==================================================  ==============================================
 
-In the second to fifth rows the fabric's awvalid, wvalid and arvalid are
-high at E + 1 and E + 2 as well, which the same rule forbids to a master.
-The last row is the required practice, which passes the monitor with cfg_rst_n low
-for exactly 4 cycles and a read in the first cycle after R. The monitor is
-seen to fail on a stand-in slave whose rvalid resets to 1, at edges E + 1
-to E + 4. It leaves the power-on reset unchecked, because every register
-starts unknown, and checks no other rule of the protocol. The failing cases
-are listed as an open item of the testbench.
+The gate gives the ECO variants, which are the delivered block in both
+outlines, a combinational arc from cfg_rst_n to s_axi_bvalid and
+s_axi_rvalid. The constraints of the func mode hold it with the maximum
+delay of one cfg_clk period from cfg_rst_n that also bounds the path to the
+first synchronizer stage, less the 1,120 ps output budget of the AXI4-Lite
+port, and, as on that path, its hold is not checked. The chip should time
+it as a reset-to-output path. The two paths meet the same limit but are not
+ordered, so when cfg_rst_n falls just before the edge that the block takes
+as E, the fabric can still see a valid high at E. The constraint makes it
+see both valids low from E + 1 on. No run has measured the arc's delay.
 
 Port timing
 ===========
@@ -396,8 +398,10 @@ Scan, func mode    core_clk  508 ps                  479 ps
 
 The scan row is the constraints' own, half a period, because the chains
 carry no data in func mode. In the shift mode every port has 4.0 ns in and
-out, 40% of the 10 ns shift period. Every output comes from a register, and every input meets a register
-within a few cells of its pin. No path runs from an input port to an output
+out, 40% of the 10 ns shift period. Every output comes from a register
+except s_axi_bvalid and s_axi_rvalid, which are also gated by cfg_rst_n
+(`AXI4-Lite port across a reset`_), and every input meets a register within
+a few cells of its pin. No other path runs from an input port to an output
 port through logic.
 
 Measured against the budgets

@@ -24,7 +24,9 @@ Cycle numbers count rising edges of the named clock. A transfer on a
 valid/ready interface happens at a rising edge at which both valid and ready
 are high, and the cycle that ends at that edge is the transfer's cycle. Every
 ready output comes from a register and never depends on the valid input in
-the same cycle. A source may raise or lower its valid in any cycle.
+the same cycle. A source may raise or lower its valid in any cycle, on the
+AXI4-Lite channels as well, and a valid that is lowered before its handshake
+has no effect.
 
 Ports
 =====
@@ -90,6 +92,7 @@ changes near a clock edge can be taken at that edge or at the next.
 ==================================================  ==================
 Event                                               Edge
 ==================================================  ==================
+s_axi_bvalid and s_axi_rvalid low, cfg_rst_n only   E to R + 2
 last transfer accepted before the reset             E + 2
 ready outputs and the domain reset change           just after E + 2
 ready outputs low, logic behind the ports in reset  E + 3 to R + 2
@@ -99,10 +102,13 @@ first transfer accepted after the reset             R + 3
 
 The ready outputs are low at every edge at which the domain samples its
 reset, so no port accepts a transfer while the logic behind it is in reset.
-A transfer accepted at edge E + 2 or earlier was taken before the reset, and
-its outcome is given in `Resets in mid-transfer`_. The unit chapters count
-the same events from E = 0 and name an edge by the output change that
-follows it, so their edge 2 is the edge E + 2 above.
+s_axi_bvalid and s_axi_rvalid are also gated by the cfg_rst_n pin, so they
+fall as soon as cfg_rst_n falls, without waiting for a clock edge, and a
+response pending at edge E is lost. A transfer accepted at edge E + 2 or
+earlier was taken before the reset, and its outcome is given in `Resets in
+mid-transfer`_. The unit chapters count the same events from E = 0 and name
+an edge by the output change that follows it, so their edge 2 is the edge
+E + 2 above.
 
 core_rst_n must stay low for at least 8 core_clk cycles and cfg_rst_n for at
 least 4 cfg_clk cycles. Each reset can assert and release in any cycle, alone
@@ -272,11 +278,11 @@ Offset   Name         Access  Bits    Reset    Content
 =======  ===========  ======  ======  =======  ===============================================================
 
 A write to NUM_RB whose value, after the byte strobes are applied, is 0 or
-above 273 is ignored and answered SLVERR. A write with no byte strobe set
-changes nothing and is answered OKAY. The arithmetic effect of PORT_MASK,
-FORGET, DIAG_LOAD, SHRINK and OUT_SCALE is given in the chapters *Lielupe-CE
-front end* and *Lielupe-CE solve engine*, and the cycle timing of the slave in
-the chapter *Lielupe-CE registers*.
+above 273 is ignored and answered SLVERR. A write with no byte strobe set to
+a read-write register changes nothing and is answered OKAY. The arithmetic
+effect of PORT_MASK, FORGET, DIAG_LOAD, SHRINK and OUT_SCALE is given in the
+chapters *Lielupe-CE front end* and *Lielupe-CE solve engine*, and the cycle
+timing of the slave in the chapter *Lielupe-CE registers*.
 
 Configuration copy
 ------------------
@@ -323,8 +329,9 @@ cycle                                              read whose AR handshake is at
 AW before W, W before AW, or both in one cycle     The same write is performed in all three orders.
 AXI4-Lite write while a symbol is in flight        The symbol and its RBs keep the configuration copied at their
                                                    start-of-symbol beat.
-counter read while the counter changes             The read returns a value that the counter held in a recent
-                                                   core_clk cycle, never a mix of two values.
+counter read while the counter changes             A read whose AR handshake is at cfg_clk edge a returns the
+                                                   count held just before edge a + 1, never a mix of two values
+                                                   (*Lielupe-CE registers*, section *Collision outcomes*).
 start-of-symbol beat in mid-symbol                 See `Special cases`_.
 =================================================  ==============================================================
 
@@ -338,10 +345,13 @@ under its own domain's reset.
 =================  ===================================================  ===============================================
 Interface          core_rst_n alone                                     cfg_rst_n alone
 =================  ===================================================  ===============================================
-DMRS input         dmrs_ready is low (`Clocks and resets`_). Elements   No effect. The next start-of-symbol beat
-                   accepted before the reset are discarded with their   copies the reset values, and tracking restarts
-                   symbol, and no symbol is open after it. The first    then only if NUM_RB was not 273. Symbols in
-                   symbol after it restarts tracking.                   flight keep the configuration they copied.
+DMRS input         dmrs_ready is low (`Clocks and resets`_). Elements   No effect. A start-of-symbol beat accepted
+                   accepted before the reset are discarded with their   after the edge at which the registers take
+                   symbol, and no symbol is open after it. The first    their reset values (*Lielupe-CE registers*,
+                   symbol after it restarts tracking.                   section *Resets*) copies them, and tracking
+                                                                        restarts then only if NUM_RB was not 273.
+                                                                        Symbols in flight keep the configuration
+                                                                        they copied.
 equalizer port     eq_req_ready and eq_rec_valid are low. Every read    No effect.
                    accepted before the reset is answered with
                    eq_rsp_valid at its fixed latency and returns the
@@ -351,12 +361,16 @@ equalizer port     eq_req_ready and eq_rec_valid are low. Every read    No effec
                    reads as old or new words. RBs in flight write no
                    record. Every record reads as undefined until it is
                    written again.
-AXI4-Lite port     No effect on the protocol or on the configuration    The ready and valid outputs are low. A
-                   registers. The status counters clear. A read         transaction in flight ends without a response,
-                   during the reset returns 0 or the count from         and so do transfers accepted at edges E + 1
-                   before it.                                           and E + 2. Every read-write register returns to
-                                                                        its reset value, and the status counters are
-                                                                        unchanged.
+AXI4-Lite port     No effect on the protocol or on the configuration    s_axi_bvalid and s_axi_rvalid are low from
+                   registers. The status counters clear. A read         edge E and the ready outputs from E + 3
+                   during the reset returns 0 or the count from         (`Clocks and resets`_). A response pending at
+                   before it.                                           E is lost and does not reappear after the
+                                                                        reset, so a transaction whose response has
+                                                                        not been taken by edge E - 1 ends without
+                                                                        one. Transfers accepted at edges E to E + 2
+                                                                        get no response either. Every read-write
+                                                                        register returns to its reset value, and the
+                                                                        status counters are unchanged.
 pass-through bus   No effect.                                           No effect.
 =================  ===================================================  ===============================================
 

@@ -8,9 +8,9 @@ Register port
 =============
 
 The block is configured and observed through a 32-bit AXI4-Lite slave on
-cfg_clk with 12-bit byte addresses. Register offsets are given in the table of
-section 2, and the register is selected by address bits 11:2, so bits 1:0 are
-ignored. The port has no protection or cache signals.
+cfg_clk with 12-bit byte addresses. Register offsets are given in
+`Register map`_, and the register is selected by address bits 11:2, so bits
+1:0 are ignored. The port has no protection or cache signals.
 
 Configuration registers are levels in the cfg_clk domain. The core copies all
 of them at each start-of-symbol beat, so a write takes effect at the next
@@ -151,8 +151,8 @@ Access rules
 ============
 
 RW registers honour the byte strobes. The new value of a field is the current
-value with the strobed bytes replaced, and a write with no strobe set is
-answered OKAY and changes nothing.
+value with the strobed bytes replaced, so a write to an RW register with no
+strobe set is answered OKAY and changes nothing.
 
 A write to NUM_RB is checked after the byte strobes are applied. When bits
 8:0 of the result are 0 or above 273, the register is unchanged and the write
@@ -160,7 +160,7 @@ is answered SLVERR.
 
 Reads of unmapped offsets return 0 and are answered SLVERR. Writes to
 unmapped offsets and to the RO registers change nothing and are answered
-SLVERR. Every other access is answered OKAY.
+SLVERR, whatever their byte strobes. Every other access is answered OKAY.
 
 The slave holds one write and one read at a time. AW and W are accepted in
 either order, each as soon as its channel is free, and the write is performed
@@ -196,8 +196,30 @@ handshake is at edge w + 1 or later returns the new value. In particular, a
 read and a write that are accepted in the same cycle return the old value.
 
 A read of a status counter returns the count held in the core_clk domain just
-before the edge a + 1. Events in the core_clk cycle that ends at that edge are
-not included.
+before its sample edge, the core_clk edge that coincides with cfg_clk edge
+a + 1. The table below gives, for a port event at core_clk edge A, the
+sample edges whose read includes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Counter
+     - Port event at core_clk edge A
+     - Included when the sample edge is
+   * - SYMBOLS, ABORTS, ORPHANS
+     - Counted beat accepted (last element of an enabled symbol,
+       start-of-symbol beat that aborts one, element with no open symbol)
+     - A + 3 or later
+   * - BAD_ADDR
+     - Request for an RB above 272 accepted
+     - A + 2 or later
+   * - RECORDS
+     - eq_rec_valid high
+     - A + 1 or later
+   * - SATURATIONS
+     - eq_rec_valid high for the RB
+     - A or later, with both counts of the RB
 
 A configuration write reaches the core at edge w + 1. A start-of-symbol beat
 that the core copies after that edge sees the new value, and the time at which
@@ -208,24 +230,62 @@ Resets
 
 cfg_rst_n must be held low for at least 4 cfg_clk cycles. It is synchronized
 by three register stages. Edge E is the first cfg_clk edge that samples
-cfg_rst_n low and edge R the first that samples it high again. The register
-block is held in reset at every edge from E + 3 to R + 2.
+cfg_rst_n low and edge R the first that samples it high again, so the
+shortest reset has R = E + 4. The register block is held in reset at every
+edge from E + 3 to R + 2.
 
-Every ready and valid output of the port (awready, wready, arready, bvalid
-and rvalid) is low at every edge from E + 3 to R + 2, so the port takes no
-transfer while the logic behind it is in reset. The last edge at which a
-transfer can be accepted is E + 2, and the first after the reset is R + 3, at
-which awready, wready and arready are high.
+The table below gives what the port presents at each edge of the reset.
 
-A transfer whose last handshake is at edge E or earlier presents its
-response by edge E + 2. Transfers accepted at E + 1 and E + 2 get no
-response, and a response that has not been taken by edge E + 2 is withdrawn.
-The fabric is reset with the port, so it abandons these transfers.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
 
-The reset returns every RW register to the reset value of section 2 and
-leaves the status counters unchanged. The core keeps the configuration it
-copied at the last start-of-symbol beat until the next one. If the reset
-changes NUM_RB, tracking restarts at the next symbol.
+   * - Edge
+     - bvalid and rvalid
+     - awready, wready and arready
+     - Register block
+   * - E - 1 and earlier
+     - as in normal operation
+     - as in normal operation
+     - running
+   * - E to E + 2
+     - low
+     - as in normal operation
+     - running
+   * - E + 3 to R + 2
+     - low
+     - low
+     - in reset
+   * - R + 3
+     - low
+     - high
+     - running
+
+bvalid and rvalid are each the response register ANDed with the cfg_rst_n
+pin, so they fall as soon as cfg_rst_n falls, without waiting for a clock
+edge. The response registers are cleared from edge E + 2 by the second
+synchronizer stage and stay clear up to R + 2, so the valids stay low at R,
+R + 1 and R + 2 as well. A response pending at edge E is lost and never
+reappears after R. Only a response taken at edge E - 1 or earlier
+completes, so a write or read whose last handshake is at edge E - 2 or
+later gets no response.
+
+awready, wready and arready keep their function up to edge E + 2 and follow
+the response registers, not the gated valids. A response lost while bready
+or rready is high therefore frees its channel as its handshake would, and a
+master that holds awvalid, wvalid or arvalid high across the falling edge
+can complete an AW, W or AR handshake at E + 1 or E + 2. Such a transfer
+gets no response, and a write taken then leaves no change after the reset.
+The fabric is reset with the port, so it abandons these transfers. The
+first transfer after the reset is accepted at R + 3, and its response
+follows as in `Access rules`_.
+
+The RW registers take the reset values of `Register map`_ at edge E + 3, so
+a start-of-symbol beat accepted at a later core_clk edge copies the reset
+values and one accepted at E + 3 or earlier the old values. The status
+counters are unchanged. The core keeps the configuration it copied at the
+last start-of-symbol beat until the next one. If the reset changes NUM_RB,
+tracking restarts at the next symbol.
 
 core_rst_n must be held low for at least 8 core_clk cycles. It clears the
 status counters and leaves the configuration registers and the AXI4-Lite port
