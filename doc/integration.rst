@@ -780,10 +780,19 @@ after the release run.
 
 The chip receives from an ECO a new GDS whose base layers equal the
 release's, a new netlist and new SPEF files. The LEF abstract does not
-change. The timing models and SDC views are built by ``make views`` from
-the release's final layout only, so the views of an ECO database are not
-built by make yet, and the chip must time an ECO from its netlist and SPEF
-until they are.
+change. ``make eco-views`` writes the timing models, SDC views, netlist,
+SPEF and GDS of the ECO database into ``eco/views`` in the build folder, in
+the same sessions as ``make views``, so the models hold the arcs that the
+patch adds.
+
+The delivered ECO of each outline is the fix of the AXI4-Lite response
+valids, ``eco/axi_reset_valid.eco`` on the release and
+``eco/wide_axi_reset_valid.eco`` on the derivative, with the RTL patch
+``eco/axi_reset_valid.patch`` that ``make eco-rtl`` applies to a copy of
+``rtl/``. The ECO's sign-off proves the ECO netlist against that fixed RTL.
+The function-neutral rehearsal patches of release 1.2 and 1.5 are kept as
+the fixture on which the refusal of a spare in use and the scan faults
+beside a clone are shown.
 
 
 Scan chains of an ECO
@@ -813,7 +822,8 @@ reads the patch and holds the ECO netlist to the rules below.
 
 The chains are then shifted in simulation with the traced lengths. Before
 that run, ``tests/cases/eco_scan_faults.py`` writes three failing copies of
-the ECO netlist beside the patch's first clone: an unused spare flop
+the rehearsal's ECO netlist beside its first clone, since the fix of the
+response valids uses no flop: an unused spare flop
 stitched into the chain, a fork that the patch does not name, and the
 replaced flop driving a scan input again. Each must fail the trace with its
 own message. The reset and latency checks first run the release's failing

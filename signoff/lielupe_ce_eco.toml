@@ -20,6 +20,23 @@ def   = "build/lielupe_ce/eco/lielupe_ce.def"
 gds   = "build/lielupe_ce/eco/lielupe_ce.gds"
 
 # -----------------------------------------------------------------------------
+# Hand-off views of the ECO
+# -----------------------------------------------------------------------------
+# make eco-views writes these from the ECO database, and make signoff builds
+# them before the sign-off run.
+[[rebuilt]]
+committed = "views/lielupe_ce-eco/lielupe_ce.lef"
+built     = "build/lielupe_ce/eco/views/lielupe_ce.lef"
+
+[[rebuilt]]
+committed = "views/lielupe_ce-eco/lielupe_ce_*.lib"
+built     = "build/lielupe_ce/eco/views/lielupe_ce_*.lib"
+
+[[rebuilt]]
+committed = "views/lielupe_ce-eco/lielupe_ce_*.sdc"
+built     = "build/lielupe_ce/eco/views/lielupe_ce_*.sdc"
+
+# -----------------------------------------------------------------------------
 # Base layers held from the release
 # -----------------------------------------------------------------------------
 [frozen]
