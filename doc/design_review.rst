@@ -108,7 +108,9 @@ The table below lists the findings of the first reading.
      - Run. test=resets_core and test=resets_cfg pass with transfers
        offered in every cycle around both reset edges at the minimum
        lengths, each reset alone and both together, and test=resets_core
-       also passes from a random start state (seed 7).
+       also passes from a random start state (seed 7). This holds for the
+       frozen RTL. On the fixed RTL of the ECO variants both tests fail the
+       testbench's ready check after a response withheld at edge E (DR-79).
    * - DR-7
      - A write toggle and the register defaults made a reset of one domain
        restart or skip tracking by hidden history. After an even number of
@@ -991,12 +993,13 @@ The layouts are recorded in *Release 1.5 wide derivative*.
        completes handshakes at E + 1 or E + 2 that get no response, and
        *Lielupe-CE integration notes*, section *AXI4-Lite port across a
        reset*, requires the fabric to be reset with the port.
-     - Planned, sign-off run R16. tests/axi_reset runs the cases pending
-       and stream on the fixed RTL, which must pass, and the pending case
-       on the frozen RTL, which must fail. The row stays open, because on
-       the fixed RTL test=resets_cfg and test=resets_core fail at the
-       testbench's ready check, at E + 1 or E + 2 after a response lost
-       while bready or rready was high.
+     - Run. tests/axi_reset runs the cases pending and stream on the
+       fixed RTL, which pass, and the pending case on the frozen RTL,
+       which fails on bvalid and rvalid at E + 1 and E + 2. R16 proved
+       both ECO netlists equal to the fixed RTL and passed every other
+       check of both ECO variants, which stay open on the testbench's
+       ready check at E + 1 or E + 2 after a response withheld while
+       bready or rready was high (DR-87).
    * - DR-80
      - In a scan test scan_en opens each SRAM's clock gate while the
        wrapper's ce_q, we_q, addr_q and wdata_q, scan flops on the chains,
@@ -1071,3 +1074,37 @@ The layouts are recorded in *Release 1.5 wide derivative*.
        of the straps' ends, so its place is kept. The floorplan stage
        reports it.
      - Run. The floorplan stage of W14 and the routes of W10 and W14.
+
+Reading of the release 1.6 fix
+==============================
+
+Release 1.6 gates the AXI4-Lite response valids with the cfg_rst_n pin in
+a metal-only ECO of both outlines (DR-79). A reading of the fix against
+the top-level testbench found DR-87. The runs are recorded in *Release
+1.6 AXI4-Lite response valids*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-87
+     - A read response is pending at edge E with rready high. The pin gate
+       withholds rvalid, so the master sees no R handshake, but the
+       response register takes rready and frees the channel, and arready
+       rises at E + 1 while the testbench counts the read as outstanding.
+       test=resets_cfg and test=resets_core fail with 'arready 1 where 0
+       is expected'.
+     - low
+     - None. Keeping the channel busy needs a register that knows the pin
+       was low at E, which only a sample of the raw pin gives, and such a
+       sample can be metastable when cfg_rst_n falls near an edge. AXI
+       sets no rule on the readies in reset, and the fabric is reset with
+       the port, so no transfer is taken from that ready.
+     - Open. S5 and R16 failed the four runs on the fixed RTL and both
+       netlists of both outlines, and coverage and mutants could not run
+       there. The rows stand in the testbench's open items.

@@ -27,6 +27,20 @@ or in the sentence that introduces it. The scan chain lengths and the
 results of the project's scan shift and pass-through latency checks come
 from R12's project checks.
 
+Release 1.6
+===========
+
+Release 1.6 is the metal-only ECO variant of each outline,
+``lielupe_ce-eco`` on release 1.3's layout and ``lielupe_ce-wide-eco`` on
+release 1.5's derivative, which gates the AXI4-Lite response valids with
+cfg_rst_n (`AXI4-Lite port across a reset`_). A chip that takes release
+1.6 takes the ECO variant's GDS, netlist and views, from ``make
+eco-views`` or ``views/lielupe_ce-eco`` and ``views/lielupe_ce-wide-eco``.
+The base layers, pins and LEF abstract equal those of the outline's
+earlier release, and so do the measured tables of these notes, which were
+made on the base layouts. The timing models differ in the arc from
+cfg_rst_n to the two valids and in the extraction of the ECO database.
+
 Release 1.5
 ===========
 
@@ -372,7 +386,10 @@ port, and, as on that path, its hold is not checked. The chip should time
 it as a reset-to-output path. The two paths meet the same limit but are not
 ordered, so when cfg_rst_n falls just before the edge that the block takes
 as E, the fabric can still see a valid high at E. The constraint makes it
-see both valids low from E + 1 on. No run has measured the arc's delay.
+see both valids low from E + 1 on. In the views of the ECO runs E15 and
+E16, at 2.88 fF and an input slew of up to 10 ps, the arc is 116 to 127 ps
+at SS and 58 to 62 ps at FF on the release, and 149 to 157 ps and 75 to
+77 ps on the derivative (*Release 1.6 AXI4-Lite response valids*).
 
 Port timing
 ===========
@@ -1059,6 +1076,6 @@ clusters. The kept views are those of layout W14, which the rebuilt checks
 of S2 and S4 found equal to their own. The derivative's ECO variant is
 built by ``make OUTLINE=wide metal-eco`` into ``build/lielupe_ce-wide/eco``
 from a patch written against the derivative's netlist
-(``eco/wide_rehearsal.eco`` is its function-neutral rehearsal), and signed
-off with ``signoff/lielupe_ce_wide_eco.toml``.
+(``eco/wide_axi_reset_valid.eco``, the fix of release 1.6), and signed off
+with ``signoff/lielupe_ce_wide_eco.toml``.
 

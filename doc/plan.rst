@@ -70,7 +70,9 @@ because no ASAP7 scan flop has an asynchronous reset, and it can be
 metastable. The second stage (early_rst_n) clears the ready outputs
 (dmrs_ready, eq_req_ready, s_axi_awready, s_axi_wready, s_axi_arready), and
 the third stage (rst_n) is the domain reset. Every other register resets
-synchronously from rst_n or has no reset.
+synchronously from rst_n or has no reset. In the ECO variants, s_axi_bvalid
+and s_axi_rvalid are also gated by the cfg_rst_n pin itself, through gates
+and no register, so that they are low whenever cfg_rst_n is low.
 
 The ready registers take early_rst_n, which changes exactly one cycle ahead of
 rst_n on both edges of the reset. A ready output is therefore low at every

@@ -8,6 +8,63 @@ Lielupe-CE releases
 
 .. sectnum::
 
+Release 1.6
+===========
+
+Release 1.6 is commit 1f7cb73. It mends the AXI4-Lite port in a cfg_clk
+reset by a metal-only ECO of each outline, on the layouts of release 1.3
+and of release 1.5's derivative, which are unchanged. The ECO variants
+``lielupe_ce-eco`` and ``lielupe_ce-wide-eco`` are the delivered block.
+Sign-off run R16 is ``make signoff SIGNOFF_RECORD=--record`` from a
+clean clone of that commit with an empty home folder. It ended SIGNOFF
+PASS for the release (29 checks), whose final DEF and GDS have release
+1.3's checksums, and for the derivative (29 checks), and SIGNOFF OPEN for
+both ECO variants (25 checks passed), which are not signed off, because
+four runs of the top-level testbench fail its ready check on the fixed RTL
+(DR-87). The project checks ended with 15 passed and 0 failed on the
+release and 14 passed and 0 failed on the derivative. The clone had no
+lock folder beside it, so R16 left the lock check out, and S7 ran it on
+the four configurations. The commits after 1f7cb73 that record R16 change
+documents and ``runs/signoff.csv`` only. The job is recorded in *Release 1.6 AXI4-Lite response
+valids*.
+
+Changes
+-------
+
+The changes below make release 1.6.
+
+* s_axi_bvalid and s_axi_rvalid are gated by the cfg_rst_n pin, so they
+  are low at every edge from E to R + 2 and a response pending at edge E
+  is lost (*Lielupe-CE registers*, section *Resets*). The RTL change is
+  ``eco/axi_reset_valid.patch``, which ``make eco-rtl`` applies to a copy
+  of ``rtl/``, and the layout change is ``eco/axi_reset_valid.eco`` and
+  ``eco/wide_axi_reset_valid.eco``, one spare AND2, NAND2 and inverter per
+  outline.
+* The ECO sign-off configurations name the fixed RTL and its synthesized
+  netlist, ``make equiv-eco`` proves each ECO netlist equal to the fixed
+  RTL, and ``make eco-views`` writes the ECO variant's hand-off views,
+  kept in ``views/lielupe_ce-eco`` and ``views/lielupe_ce-wide-eco``.
+* ``tests/axi_reset`` runs on the fixed RTL, and its cases are required in
+  ``make check``, beside the bench, mutant and coverage checks of the
+  fixed RTL.
+* The port documents close four gaps: a write with no byte strobe to an
+  RO or unmapped offset, a valid lowered before its handshake, when a port
+  event reaches its status counter, and the edge at which the RW
+  registers take their reset values.
+
+The function-neutral rehearsal patches ``eco/rehearsal.eco`` and
+``eco/wide_rehearsal.eco``, which were the ECO variants up to release 1.5
+(commit bef71e2), are built now only as the fixture on which the refusal
+of a spare in use and the scan faults beside a clone are shown.
+
+Open items of 1.6
+-----------------
+
+The ECO variants are not signed off, because four runs of the top-level
+testbench fail its ready check on the fixed RTL (DR-87). The items left
+open are listed in *Release 1.6 AXI4-Lite response valids*, section *Open
+and unchecked*.
+
 Release 1.5
 ===========
 

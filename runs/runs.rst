@@ -79,6 +79,11 @@ S2     W14, derivative               sign-off      29.7       0      12.9       
 S3     W14, derivative's ECO         sign-off      29.7       0      12.9        0         0      13,600 um²
 S4     W14, derivative, recorded     sign-off      29.7       0      12.9        0         0      13,600 um²
 R15    clean checkout of bef71e2     sign-off      29.7       0      12.9        0         0      13,600 um²
+B4     release, empty build folder   GDS           25.2       0      14.1        n/a       n/a    n/a
+E15    release's valid fix ECO       ECO           25.2       0      14.1        n/a       0      n/a
+E16    derivative's valid fix ECO    ECO           25.1       0      13.4        n/a       0      n/a
+S5     E15, release's ECO variant    sign-off      30.2       0      11.8        0         0      13,625 um²
+R16    clean checkout of 1f7cb73     sign-off      29.7       0      12.7        0         0      13,600 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -135,6 +140,17 @@ which signed off the release, its ECO variant, the derivative and the
 derivative's ECO variant, and its row gives the derivative's figures. Its
 derivative's final DEF equals W14's byte for byte, and its release's
 final DEF and GDS kept release 1.3's checksums.
+B4, the ECO runs E15 and E16, the equivalence runs Q1 to Q3 and the
+sign-off runs S5 to S7 and R16 are recorded in *Release 1.6 AXI4-Lite
+response valids*. B4 rebuilt both outlines in an empty build folder on a
+new machine, and the release kept its checksums. E15 and E16 give the
+flow's slack after the ECO, and their DRC is the router's. S5 failed the
+testbench, gate-level, coverage, mutant and record checks of the ECO
+variant, and S6 and S7 ran some checks alone. R16 is the whole recorded
+``make signoff`` of release 1.6, which signed off the release and the
+derivative and left both ECO variants open on the testbench rows, and its
+row gives the derivative's ECO variant's figures. S5's row gives the
+release's ECO variant's, which R16 gave again.
 
 Records
 =======
@@ -170,3 +186,6 @@ decided something.
   trunk and the clock repeater distance, port buffers kept from repair,
   early port registers, the derivative's ECO variant, correlation, cells
   by class, S2 to S4 and R15).
+- *Release 1.6 AXI4-Lite response valids* (the cause and the fix, the ECO
+  patches of both outlines, their equivalence, the reset bench, the
+  testbench's ready check, S5 and R16).
