@@ -826,6 +826,37 @@ module lielupe_ce_tb;
         fail("s_axi_rvalid is not high two edges after the AR handshake");
       end
 
+      // Responses withheld by the reset pin
+      // bvalid and rvalid are gated by cfg_rst_n itself, so at an edge that
+      // samples the pin low a due response is not shown at the port. Its
+      // register still takes the ready there and frees the channel as a
+      // handshake would, so the response is lost and the readies follow.
+      if (!cfg_reset_history[0] && !cfg_in_reset) begin
+        if (!b_handshake && s_axi_bready && write_out.size() > 0 && b_due >= 0 &&
+            cfg_cycle >= b_due) begin
+          slave_aw_busy  = 1'b0;
+          slave_w_busy   = 1'b0;
+          finished_write = write_out.pop_front();
+          if (!finished_write.hammer) begin
+            fail("a scenario write was in flight at a cfg_clk reset");
+            writes_done++;
+            write_busy = 1'b0;
+          end
+        end
+        if (!r_handshake && s_axi_rready && read_out.size() > 0 && r_due >= 0 &&
+            cfg_cycle >= r_due) begin
+          slave_ar_busy  = 1'b0;
+          finished_read  = read_out.pop_front();
+          finished_reset = read_out_reset.pop_front();
+          finished_core  = read_out_core.pop_front();
+          if (!finished_read.hammer) begin
+            fail("a scenario read was in flight at a cfg_clk reset");
+            reads_done++;
+            read_busy = 1'b0;
+          end
+        end
+      end
+
       // Transactions in flight end without a response
       if (cfg_was_in_reset) begin
         slave_aw_busy = 1'b0;
