@@ -139,8 +139,10 @@ North  Scan                  33  set in the shift SDC
 
 The west edge carries 279 pins, the east edge 300 and the north edge 143, or
 722 in all. The south edge carries none, because the SRAM row stands on it.
-Every output is driven from a register, and no path runs from an input port
-to an output port through logic. The scan ports stand in the RTL with
+Every output is driven from a register, except s_axi_bvalid and
+s_axi_rvalid, which the cfg_rst_n pin also gates in the ECO variants
+(`Resets`_), and no other path runs from an input port to an output port
+through logic. The scan ports stand in the RTL with
 scan_out tied low and are rewired when the chains are stitched.
 
 Data path

@@ -219,7 +219,8 @@ sample edges whose read includes it.
      - A + 1 or later
    * - SATURATIONS
      - eq_rec_valid high for the RB
-     - A or later, with both counts of the RB
+     - A or later, with both counts of the RB. A read sampled after the
+       RB's last element and before A may already hold either count.
 
 A configuration write reaches the core at edge w + 1. A start-of-symbol beat
 that the core copies after that edge sees the new value, and the time at which
