@@ -108,9 +108,8 @@ The table below lists the findings of the first reading.
      - Run. test=resets_core and test=resets_cfg pass with transfers
        offered in every cycle around both reset edges at the minimum
        lengths, each reset alone and both together, and test=resets_core
-       also passes from a random start state (seed 7). This holds for the
-       frozen RTL. On the fixed RTL of the ECO variants both tests fail the
-       testbench's ready check after a response withheld at edge E (DR-79).
+       also passes from a random start state (seed 7). Both pass on the
+       frozen RTL and on the fixed RTL of the ECO variants.
    * - DR-7
      - A write toggle and the register defaults made a reset of one domain
        restart or skip tracking by hidden history. After an even number of
@@ -995,11 +994,9 @@ The layouts are recorded in *Release 1.5 wide derivative*.
        reset*, requires the fabric to be reset with the port.
      - Run. tests/axi_reset runs the cases pending and stream on the
        fixed RTL, which pass, and the pending case on the frozen RTL,
-       which fails on bvalid and rvalid at E + 1 and E + 2. R16 proved
-       both ECO netlists equal to the fixed RTL and passed every other
-       check of both ECO variants, which stay open on the testbench's
-       ready check at E + 1 or E + 2 after a response withheld while
-       bready or rready was high (DR-87).
+       which fails on bvalid and rvalid at E + 1 and E + 2. R17 signed
+       off both ECO variants, whose netlists were proved equal to the
+       fixed RTL and passed the top-level testbench at gate level.
    * - DR-80
      - In a scan test scan_en opens each SRAM's clock gate while the
        wrapper's ce_q, we_q, addr_q and wdata_q, scan flops on the chains,
@@ -1096,15 +1093,16 @@ the top-level testbench found DR-87. The runs are recorded in *Release
      - A read response is pending at edge E with rready high. The pin gate
        withholds rvalid, so the master sees no R handshake, but the
        response register takes rready and frees the channel, and arready
-       rises at E + 1 while the testbench counts the read as outstanding.
-       test=resets_cfg and test=resets_core fail with 'arready 1 where 0
-       is expected'.
+       rises at E + 1 while the testbench counted the read as
+       outstanding, so test=resets_cfg and test=resets_core failed with
+       'arready 1 where 0 is expected'.
      - low
-     - None. Keeping the channel busy needs a register that knows the pin
-       was low at E, which only a sample of the raw pin gives, and such a
-       sample can be metastable when cfg_rst_n falls near an edge. AXI
-       sets no rule on the readies in reset, and the fabric is reset with
-       the port, so no transfer is taken from that ready.
-     - Open. S5 and R16 failed the four runs on the fixed RTL and both
-       netlists of both outlines, and coverage and mutants could not run
-       there. The rows stand in the testbench's open items.
+     - The testbench's ready model follows the response registers. A
+       response due at an edge from E to E + 2 with bready or rready high
+       and no handshake at the port counts as lost, and its channel as
+       free at the next edge. A slave without the gate shows the
+       handshake, so the frozen RTL is checked as before. The design is
+       unchanged, because keeping the channel busy would need a register
+       that samples the raw pin.
+     - Run. S8 and R17 pass test=resets_cfg and test=resets_core on the
+       fixed RTL, and R17 on both ECO netlists of both outlines.

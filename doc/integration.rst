@@ -367,15 +367,16 @@ the fabric's reset with the port, by which the fabric abandons these
 transfers. The table below gives what the fabric sees at edges E to R + 2,
 by its state at the falling edge.
 
-==================================================  ==============================================
+==================================================  ========================================================
 Fabric at the falling edge                          Seen at edges E to R + 2
-==================================================  ==============================================
+==================================================  ========================================================
 Nothing in flight, valids low                       nothing
 Responses pending, bready, rready and valids low    nothing, and the responses are lost
+Responses pending, bready and rready high           nothing, the responses are lost and their channels free
 Valids, bready and rready held high, accepted at E  AW, W and AR handshakes at E, no response
 The same, accepted at E - 1                         AW, W and AR handshakes at E + 2, no response
 The same, accepted at E - 2                         AW, W and AR handshakes at E + 1, no response
-==================================================  ==============================================
+==================================================  ========================================================
 
 The gate gives the ECO variants, which are the delivered block in both
 outlines, a combinational arc from cfg_rst_n to s_axi_bvalid and

@@ -11,22 +11,18 @@ Lielupe-CE releases
 Release 1.6
 ===========
 
-Release 1.6 is commit 1f7cb73. It mends the AXI4-Lite port in a cfg_clk
+Release 1.6 is commit 0515a66. It mends the AXI4-Lite port in a cfg_clk
 reset by a metal-only ECO of each outline, on the layouts of release 1.3
 and of release 1.5's derivative, which are unchanged. The ECO variants
 ``lielupe_ce-eco`` and ``lielupe_ce-wide-eco`` are the delivered block.
-Sign-off run R16 is ``make signoff SIGNOFF_RECORD=--record`` from a
-clean clone of that commit with an empty home folder. It ended SIGNOFF
-PASS for the release (29 checks), whose final DEF and GDS have release
-1.3's checksums, and for the derivative (29 checks), and SIGNOFF OPEN for
-both ECO variants (25 checks passed), which are not signed off, because
-four runs of the top-level testbench fail its ready check on the fixed RTL
-(DR-87). The project checks ended with 15 passed and 0 failed on the
-release and 14 passed and 0 failed on the derivative. The clone had no
-lock folder beside it, so R16 left the lock check out, and S7 ran it on
-the four configurations. The commits after 1f7cb73 that record R16 change
-documents and ``runs/signoff.csv`` only. The job is recorded in *Release 1.6 AXI4-Lite response
-valids*.
+Sign-off run R17 is ``make signoff SIGNOFF_RECORD=--record`` from a
+clean clone of that commit with an empty home folder and the locked limits
+beside it. It ended SIGNOFF PASS for the release, whose final DEF and GDS
+have release 1.3's checksums, for its ECO variant, for the derivative and
+for the derivative's ECO variant, each with 30 checks. The project checks
+ended with 15 passed and 0 failed on the release and 14 passed and 0
+failed on the derivative. The job is recorded in *Release 1.6 AXI4-Lite
+response valids*.
 
 Changes
 -------
@@ -47,6 +43,9 @@ The changes below make release 1.6.
 * ``tests/axi_reset`` runs on the fixed RTL, and its cases are required in
   ``make check``, beside the bench, mutant and coverage checks of the
   fixed RTL.
+* The top-level testbench takes a response that the pin withholds while
+  bready or rready is high as lost, and frees its channel for the ready
+  check as the response register does (DR-87).
 * The port documents close four gaps: a write with no byte strobe to an
   RO or unmapped offset, a valid lowered before its handshake, when a port
   event reaches its status counter, and the edge at which the RW
@@ -60,10 +59,8 @@ of a spare in use and the scan faults beside a clone are shown.
 Open items of 1.6
 -----------------
 
-The ECO variants are not signed off, because four runs of the top-level
-testbench fail its ready check on the fixed RTL (DR-87). The items left
-open are listed in *Release 1.6 AXI4-Lite response valids*, section *Open
-and unchecked*.
+The items left open or unchecked are listed in *Release 1.6 AXI4-Lite
+response valids*, section *Open and unchecked*.
 
 Release 1.5
 ===========

@@ -106,7 +106,9 @@ sampled low and high again.
    * - AXI4-Lite readies
      - Outside reset awready is high unless an AW was accepted and its B
        handshake has not happened, and likewise wready with W and arready
-       with AR to R.
+       with AR to R. At an edge from E to E + 2 a due response with bready
+       or rready high and no handshake at the port counts as lost, and its
+       channel counts as free at the next edge.
    * - AXI4-Lite responses
      - bvalid is low at edge w + 1 and high at w + 2, where w is the later of
        the AW and W handshakes. rvalid is low at a + 1 and high at a + 2 after

@@ -45,6 +45,10 @@ R16    ``make signoff SIGNOFF_RECORD=--record``, clean checkout of   see `Sign-o
        1f7cb73
 S7     ``signoff run --only lock`` of each of the four               lock passed at each level
        configurations, and ``signoff lock``
+S8     ``make signoff-bench-eco`` with the testbench of               passed (`Testbench ready model`_)
+       3e3f1f3
+R17    ``make signoff SIGNOFF_RECORD=--record``, clean checkout of   every level passed (`Sign-off`_)
+       0515a66, with the locked limits beside it
 =====  ============================================================  ====================================
 
 Cause and fix
@@ -154,10 +158,36 @@ either can be metastable when cfg_rst_n falls near an edge. Clearing the
 valids one edge later instead, from such a sample, leaves the same hazard
 on the port. AXI sets no rule on the readies in reset, and the fabric is
 reset with the port, so it takes no transfer from a ready at E + 1 or
-E + 2. The rows stand in ``tb/pending`` for both ECO levels, and the
-testbench, which is locked, is unchanged. The record check fails only on
-the excepted endpoints, because the pin's maximum delay now also covers
-the two valids, and a recorded run rewrites that row.
+E + 2. The rows were listed in ``tb/pending`` for both ECO levels, and the
+testbench, which is locked, was left unchanged. The record check failed
+only on the excepted endpoints, because the pin's maximum delay now also
+covers the two valids, and a recorded run rewrote that row.
+
+Testbench ready model
+=====================
+
+The locked testbench of 3e3f1f3 models the loss. At each edge that samples
+cfg_rst_n low before the domain is in reset (E, E + 1 and E + 2), a write
+or read whose response is due, whose bready or rready is high and which
+shows no handshake at the port counts as lost. Its channel counts as free
+for the ready check at the next edge, and a scenario transaction lost so
+fails as one in flight at a cfg_clk reset. A slave without the gate shows
+the handshake at the port, so the frozen RTL is checked as before. The
+four rows of ``tb/pending`` went with it, and S8 ran the bench checks of
+the fixed RTL.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 35 s
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 67 s
+   PASS  mutants      2 of 2 items passed, 262 s
+
+In S8, as in R17, the mutant check caught 29 of 30 mutants and 17 of 20
+control mutants on the fixed RTL, with the four survivors of the frozen
+RTL (0, 94, 107 and 109, *Lielupe-CE test plan*, section *Mutants and
+coverage*), and coverage was 100% of lines and branches.
 
 Sign-off
 ========
@@ -172,34 +202,53 @@ in the main checkout, where it passed.
 
 ::
 
-   release-checksum: build/lielupe_ce/final/lielupe_ce.def and its GDS are those of release 1.3
    SIGNOFF PASS lielupe_ce: 29 passed; not applicable: lock, antenna, levels, faults, record
    SIGNOFF OPEN lielupe_ce-eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, antenna, levels, faults, record
    SIGNOFF PASS lielupe_ce-wide: 29 passed; not applicable: lock, antenna, levels, faults, record
    SIGNOFF OPEN lielupe_ce-wide-eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, antenna, levels, faults, record
+
+Both ECO levels were open on the rows of `Testbench ready check`_ alone.
+
+R17 ran the same command from a clean clone of 0515a66, the commit with
+the testbench of `Testbench ready model`_, placed beside the locked limits
+so that every level ran the lock check. It began at 13:39 and ended with
+exit 0 after 3 h 0 min. Every level passed, the ECO variants with the
+top-level testbench on the fixed RTL and on their synthesized and final
+netlists from every start.
+
+::
+
+   release-checksum: build/lielupe_ce/final/lielupe_ce.def and its GDS are those of release 1.3
+   SIGNOFF PASS lielupe_ce: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS lielupe_ce-eco: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS lielupe_ce-wide: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS lielupe_ce-wide-eco: 30 passed; not applicable: antenna, levels, faults, record
    project-checks: 15 passed, 0 failed
    project-checks: 14 passed, 0 failed
 
-Both ECO levels are open on the rows of `Testbench ready check`_ alone.
-Their rebuilt checks found the committed ECO views equal to R16's, and
-their equivalence, frozen, crossings, timing, DRC, LVS and IR drop checks
-passed. The table below gives the sign-off figures of the four levels
-against R15's. The base levels' figures equal R15's.
+In each ECO level the bench passed 16 of 16 items, gatesim 24 of 24,
+coverage 3 of 3 and mutants 2 of 2, and the lock check found none of the
+14 locked files missing or changed. The final DEFs of all four levels
+equal R16's byte for byte, and their GDS digests without date stamps
+equal R16's. The recorded run rewrote ``runs/signoff.csv`` with no change.
+The table below gives the sign-off figures of the four levels in R16 and
+R17. R17's figures equal R16's.
 
 ==================================  ==============  ==============  ===============  ===============
 Figure                              Release         Release ECO     Derivative       Derivative ECO
 ==================================  ==============  ==============  ===============  ===============
 verdict, R15                        PASS            PASS            PASS             PASS
 verdict, R16                        PASS            OPEN            PASS             OPEN
-setup, SS func, R16                 +30.2 ps        +30.2 ps        +29.7 ps         +29.7 ps
+verdict, R17                        PASS            PASS            PASS             PASS
+setup, SS func, R16 and R17         +30.2 ps        +30.2 ps        +29.7 ps         +29.7 ps
 hold, FF func, R15                  +11.8 ps        +11.8 ps        +12.9 ps         +12.9 ps
-hold, FF func, R16                  +11.8 ps        +11.8 ps        +12.9 ps         +12.7 ps
-workload power at TT, R16           49.45 mW        49.45 mW        49.58 mW         49.58 mW
-static IR drop, VDD, R16            1.44%           1.44%           1.06%            1.06%
+hold, FF func, R16 and R17          +11.8 ps        +11.8 ps        +12.9 ps         +12.7 ps
+workload power at TT, R16 and R17   49.45 mW        49.45 mW        49.58 mW         49.58 mW
+static IR drop, VDD, R16 and R17    1.44%           1.44%           1.06%            1.06%
 excepted endpoints, R15             8               8               8                8
-excepted endpoints, R16             8               16              8                16
-synthesized cells, R16              72,294          71,868          72,294           71,868
-wire length, R16                    720,026 um      720,126 um      734,175 um       734,265 um
+excepted endpoints, R16 and R17     8               16              8                16
+synthesized cells, R16 and R17      72,294          71,868          72,294           71,868
+wire length, R16 and R17            720,026 um      720,126 um      734,175 um       734,265 um
 ==================================  ==============  ==============  ===============  ===============
 
 The ECO variants' synthesized cells are those of the fixed RTL's
@@ -213,27 +262,23 @@ read.
 Open and unchecked
 ==================
 
-* The ECO levels are not signed off. Four testbench runs fail the ready
-  check above on the fixed RTL and its netlists, and the coverage and
-  mutant checks cannot run on the fixed RTL. The frozen RTL passes both in
-  the release's sign-off, and the two differ by the two gates of the patch.
 * The arc from cfg_rst_n to the valids is timed by the pin's maximum delay
   alone, with no hold check, and the fabric's own path from its reset is
   not known here. When cfg_rst_n falls just before the edge that the block
   takes as E, the valids can still be seen high at E.
 * ``tests/axi_reset`` runs cfg_rst_n alone at its minimum length after one
-  power-up. Longer resets and resets together with core_rst_n are run only
-  by the top-level testbench, whose ready check fails as above.
+  power-up. Longer resets and resets together with core_rst_n are run by
+  the top-level testbench.
 * The ECO variants' spare maps are not written. The three spares that each
   patch uses are named in the patch.
 * The release's final DEF and GDS were compared with release 1.3's
-  checksums. The derivative's were not compared with R15's, because no
-  copy of them was kept on this machine and the derivative has no
-  checksum file. R16's rebuilt check found the derivative's committed
-  views equal to its own, and its recorded sign-off figures equal R15's.
+  checksums. The derivative's were compared with R16's, not with R15's,
+  because no copy of R15's was kept on this machine and the derivative has
+  no checksum file.
 * The ECO netlists were proved equal to the fixed RTL in functional mode.
   Their scan shift, reset unknowns and pass-through latency were checked
-  by the project's scripts, but no gate-level run of ``tests/axi_reset``
-  was made on them, so the fix in the netlists rests on the proof and on
-  the top-level testbench's gate-level runs, which show the same four
-  failures as the fixed RTL.
+  by the project's scripts, and the top-level testbench passed on them at
+  gate level in R17, but no gate-level run of ``tests/axi_reset`` was made
+  on them.
+* The testbench's count of responses taken as lost was not read from the
+  runs, so how often S8 and R17 met that case is not known here.

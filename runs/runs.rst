@@ -84,6 +84,7 @@ E15    release's valid fix ECO       ECO           25.2       0      14.1       
 E16    derivative's valid fix ECO    ECO           25.1       0      13.4        n/a       0      n/a
 S5     E15, release's ECO variant    sign-off      30.2       0      11.8        0         0      13,625 um²
 R16    clean checkout of 1f7cb73     sign-off      29.7       0      12.7        0         0      13,600 um²
+R17    clean checkout of 0515a66     sign-off      29.7       0      12.7        0         0      13,600 um²
 =====  ============================  ============  =========  =====  ==========  ========  =====  ==========
 
 The synthesis area of s1 is the mapped area before scan swap and repair, and
@@ -141,16 +142,19 @@ derivative's ECO variant, and its row gives the derivative's figures. Its
 derivative's final DEF equals W14's byte for byte, and its release's
 final DEF and GDS kept release 1.3's checksums.
 B4, the ECO runs E15 and E16, the equivalence runs Q1 to Q3 and the
-sign-off runs S5 to S7 and R16 are recorded in *Release 1.6 AXI4-Lite
-response valids*. B4 rebuilt both outlines in an empty build folder on a
+sign-off runs S5 to S8, R16 and R17 are recorded in *Release 1.6
+AXI4-Lite response valids*. B4 rebuilt both outlines in an empty build folder on a
 new machine, and the release kept its checksums. E15 and E16 give the
 flow's slack after the ECO, and their DRC is the router's. S5 failed the
 testbench, gate-level, coverage, mutant and record checks of the ECO
-variant, and S6 and S7 ran some checks alone. R16 is the whole recorded
-``make signoff`` of release 1.6, which signed off the release and the
+variant, and S6 to S8 ran some checks alone. R16 is the whole recorded
+``make signoff`` of 1f7cb73, which signed off the release and the
 derivative and left both ECO variants open on the testbench rows, and its
 row gives the derivative's ECO variant's figures. S5's row gives the
-release's ECO variant's, which R16 gave again.
+release's ECO variant's, which R16 gave again. R17 is the whole recorded
+``make signoff`` of release 1.6 with the testbench that models a response
+withheld by the reset pin, which signed off all four levels with R16's
+figures, and its row gives the derivative's ECO variant's.
 
 Records
 =======
@@ -188,4 +192,4 @@ decided something.
   by class, S2 to S4 and R15).
 - *Release 1.6 AXI4-Lite response valids* (the cause and the fix, the ECO
   patches of both outlines, their equivalence, the reset bench, the
-  testbench's ready check, S5 and R16).
+  testbench's ready check and its model, S5 to S8, R16 and R17).
